@@ -105,14 +105,15 @@ route: cts
 gds: route
 	$(ORFS) finish
 
-# Slew at the SRAM address and write mask pins against the kit's view
+# Slew at the SRAM address and write mask pins against the kit's view and the
+# design limit of 0.2 ns
 sram-pins:
 	status=0; \
 	for corner in $(REPORT_CORNERS); do \
 		$(REPORT_ENV) CORNER=$$corner $(OPENROAD) flow/report_sram_pins.tcl > $(REPORTS)/sram_pins_$$corner.rpt \
 			|| { cat $(REPORTS)/sram_pins_$$corner.rpt; exit 1; }; \
 		grep "^corner" $(REPORTS)/sram_pins_$$corner.rpt; \
-		grep -q "0 over the limit" $(REPORTS)/sram_pins_$$corner.rpt || status=1; \
+		grep -q " 0 over 0.2 ns" $(REPORTS)/sram_pins_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
 

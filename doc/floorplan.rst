@@ -32,23 +32,24 @@ We designed the narrow outline first and derived the base from it (see
      - base
      - narrow
    * - core width
-     - 2512.52 um
-     - 2437.08 um
+     - 2551.62 um
+     - 2475.26 um
    * - core height
      - 1569.44 um
      - 1569.44 um
    * - die (core with a 10 um margin)
-     - 2533.00 x 1591.00 um
-     - 2457.61 x 1591.00 um
+     - 2572.00 x 1591.00 um
+     - 2495.44 x 1591.00 um
    * - core aspect ratio
-     - 1.60
-     - 1.55
+     - 1.63
+     - 1.58
    * - east edge channel
-     - 96.36 um
-     - 20.92 um
+     - 97.46 um
+     - 21.10 um
 
 The core is snapped to the site grid (0.46 um by 2.72 um). The narrow core is
-75.44 um, or 3.00%, narrower than the base.
+76.36 um narrower than the base, which is 3% of the base width to the nearest
+site.
 
 Widths, west to east:
 
@@ -61,12 +62,12 @@ Widths, west to east:
      - 20.00 um
    * - outer SRAM column
      - 416.54 um
-   * - read channel (10 um halo, 40 um of rows, 10 um halo)
+   * - read channel (20 um halo, 20 um strip of rows, 20 um halo)
      - 60.00 um
    * - inner SRAM column
      - 416.54 um
-   * - spine (10 um halo, 590 um of rows, 10 um halo)
-     - 610.00 um
+   * - spine (10 um halo, 628 um of rows, 10 um halo)
+     - 648.00 um
    * - inner column, read channel and outer column of the east side
      - 893.08 um
    * - east edge channel (hard, no rows)
@@ -187,9 +188,14 @@ out.
   ``wmask0``) and ``addr1[8:7]``, which also sit on the write edge, are at most
   40 nets across any horizontal cut, since the two macros of a column take
   their words from different horizontal channels.
-- Read channel. Its traffic is local (capture flops beside the ``dout1`` pins
-  and short hops to the horizontal channels). Its width is set by the 60 um
-  that the SRAMs need between them, and it holds rows.
+- Read channel. Its own traffic is local (capture flops beside the ``dout1``
+  pins and short hops to the horizontal channels). Its width is set by the
+  60 um that the SRAMs need between them. It holds a strip of rows 20 um wide
+  in its middle, which stops 35 um short of each macro end. With rows across
+  its whole width, placement filled it with the register port, the outer
+  banks' write registers and their buffers, and its ends overflowed at global
+  routing (run record *Read-channel rows and global routing of the base
+  outline*). The ends now carry only wires.
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +228,13 @@ out.
      - 40
      - 3.26
      - 20.4 um
-     - 20.92 um
-     - 59%
+     - 21.10 um
+     - 58%
    * - edge, base east (vertical)
      - 40
      - 3.26
      - 20.4 um
-     - 96.36 um
+     - 97.46 um
      - 13%
 
 The horizontal channels are wider than their nets need, for two reasons. The
@@ -249,7 +255,7 @@ Spine and utilization
 
 Utilization is the standard-cell area (logic, flops, clock gates and taps,
 with no fill or decap) over the placeable area, which is the area of the rows.
-The rows cover the spine and the four read-channel pieces beside the macros,
+The rows cover the spine and the four read-channel strips beside the macros,
 so the placeable area is the core less the macros, their halos and the hard
 channels. The target is 42% at the floorplan, with the synthesized netlist
 after scan replacement, the floorplan's own resizing and the taps.
@@ -267,6 +273,10 @@ The derivation, from a first floorplan of the synthesized netlist:
   ``H = 1570`` um and the spine rows are 590 um wide.
 - The floorplan takes 577 rows (1569.44 um) and a spine of 610 um between the
   inner macros, which leaves 590 um of rows after the halos.
+- The read channels were later cut to 20 um strips that stop short of the
+  macro ends, which give 48,600 um2 instead of 107,600 um2. The height stays
+  at 1569.44 um, so the spine takes the difference: 985,100 um2 of rows, or
+  628 um, in a spine of 648 um. The base aspect ratio becomes 1.63.
 
 .. list-table::
    :header-rows: 1
@@ -275,27 +285,28 @@ The derivation, from a first floorplan of the synthesized netlist:
      - base
      - narrow
    * - standard cells (with taps)
-     - 434,051 um2
-     - 434,051 um2
+     - 434,442 um2
+     - 434,442 um2
    * - placeable area
-     - 1,033,133 um2
-     - 1,033,133 um2
+     - 1,032,375 um2
+     - 1,032,375 um2
    * - utilization, project definition
-     - 42.0%
-     - 42.0%
+     - 42.1%
+     - 42.1%
    * - cells over core less macros
-     - 26.0%
-     - 28.0%
+     - 25.1%
+     - 27.0%
    * - cells and macros over core (ORFS and sign-off)
-     - 68.7%
-     - 70.9%
+     - 67.7%
+     - 69.8%
 
 The outline follows the netlist, so it is computed again when the RTL
 changes the cell area, and at RTL freeze.
 
 The spine holds almost all of the logic. Global placement runs at a target
 density of 0.55, below the 60% local limit, and the logic spreads over the
-whole spine height. Measured in 20 um bins on the placed base, the spine
+whole spine height. Measured in 20 um bins on the placed base of the first
+floorplan (spine 610 um), the spine
 averages 48%. But 17% of the bins lie above 60% (the highest at 80%), a third
 of them in the southern 200 um next to the pins and most of the rest north of
 800 um, so the 60% limit holds on average and not in every bin.
@@ -372,8 +383,8 @@ We could not take that width out of a base sized for 60% use.
 - The edge channels are 20 um wide at 59% use. Together they could give at
   most 15 um (to full use, which does not route).
 - The read channels are set by the 60 um that the SRAMs need between them.
-- The spine holds the logic. Taking 75.4 um from it removes 118,400 um2 of
-  rows and raises utilization from 42.0% to 47.4%.
+- The spine holds the logic. Taking 76.4 um from it removes 119,900 um2 of
+  rows and raises utilization from 42.1% to 47.6%.
 - The south pins lie under the spine and must keep their coordinates, so the
   spine cannot move either.
 
@@ -381,13 +392,14 @@ So the narrow outline is the designed one, with routable channels at 42%. The
 base adds the 3% of width as a hard channel along the east edge. Macros,
 channels, rows and pins are the same in both, the placeable area is the same,
 and both start at the same utilization. The base's east edge channel is
-96.36 um, of which 75.44 um are reserved for the revision.
+97.46 um, of which 76.36 um are reserved for the revision.
 
 Arrangement choice
 ------------------
 
 Global route of the placed design, with the platform's layer adjustment of
-0.2 on every layer, gave the following usage and overflow.
+0.2 on every layer, gave the following usage and overflow. These runs had
+40 um of rows across each read channel and a 610 um spine.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +485,11 @@ met4) the first base overflowed on 20,361 edges, so the design routes only at
 the stock adjustment.
 
 We keep the first arrangement. The channels have margin, the base routes,
-and the narrow outline's overflow is local to one channel mouth. The fallback
+and the narrow outline's overflow is local to one channel mouth. That mouth
+was later cleared by the 20 um strip of rows described under Channels. With
+it, global routing of the placed narrow outline and of the base after the
+clock tree found no overflow (run record *Read-channel rows and global
+routing of the base outline*). The fallback
 keeps only the middle of the bottom row and part of the centre column for the
 logic. One macro slot is 0.285 mm2, against 0.434 mm2 of cells at the
 floorplan, so the fallback would start its logic well above 60% density and

@@ -37,18 +37,24 @@ set north_top [dict get $rows $north]
 
 # PLACEABLE REGIONS
 # The spine runs the full core height between the inner columns. Each read
-# channel holds cells only beside the macros, since the row-free horizontal
-# channels cross it.
+# channel keeps a strip of rows beside the macros for the read capture and the
+# SRAM drivers. With rows across its whole width, placement filled it with the
+# register port, the outer banks' write registers and their buffers, and the
+# channel's ends overflowed at global routing. The strip is therefore 20 um
+# wide and stops 35 um short of each macro end, so that the ends carry only
+# wires.
 set halo 10.0
 set spine_west [expr { [dict get $columns $inner_west] + $halo }]
 set spine_east [expr { $inner_east - $halo }]
 set regions [list [list $spine_west $core_lly $spine_east $core_ury]]
+set read_halo 20.0
+set mouth 35.0
 set read_channels [list \
-  [expr { [dict get $columns $outer_west] + $halo }] [expr { $inner_west - $halo }] \
-  [expr { [dict get $columns $inner_east] + $halo }] [expr { $outer_east - $halo }]]
+  [expr { [dict get $columns $outer_west] + $read_halo }] [expr { $inner_west - $read_halo }] \
+  [expr { [dict get $columns $inner_east] + $read_halo }] [expr { $outer_east - $read_halo }]]
 foreach { x0 x1 } $read_channels {
   foreach { y0 y1 } [list $south $south_top $north $north_top] {
-    lappend regions [list $x0 $y0 $x1 $y1]
+    lappend regions [list $x0 [expr { $y0 + $mouth }] $x1 [expr { $y1 - $mouth }]]
   }
 }
 

@@ -36,7 +36,7 @@ endif
 # FLOORPLAN
 # The narrow revision moves the east edge west by 3% of the base core width.
 # CORE_WIDTH may be given on the command line.
-BASE_CORE_WIDTH = 2513
+BASE_CORE_WIDTH = 2552
 CORE_HEIGHT = 1571
 ifeq ($(FLOW_VARIANT),narrow)
 CORE_WIDTH ?= $(shell awk 'BEGIN { printf "%.2f", $(BASE_CORE_WIDTH) * 0.97 }')

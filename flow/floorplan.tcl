@@ -87,7 +87,7 @@ set sram_height [dbu_to_um [$master getWidth]]
 # outline differs from the base only there.
 set edge_channel 20.0
 set read_channel 60.0
-set spine_width 610.0
+set spine_width 648.0
 set x_outer_west [expr { $core_llx + $edge_channel }]
 set x_inner_west [expr { $x_outer_west + $sram_width + $read_channel }]
 set spine_llx [expr { $x_inner_west + $sram_width }]

@@ -9,7 +9,6 @@ set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 
 set count 0
 set distances {}
-set held_cells {}
 set held_nets {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "BLOCK" } {
@@ -42,16 +41,15 @@ foreach inst [$block getInsts] {
     [$driver findITerm A] connect $inner_net
     [$driver findITerm Y] connect $pin_net
     $iterm connect $pin_net
-    lappend held_cells [$feed getName] [$driver getName]
     lappend held_nets [$inner_net getName] [$pin_net getName]
     incr count
   }
 }
 
-# Supplies are connected first, since global_connect skips cells that are
-# marked dont_touch.
+# Only the two nets of each pair are held, so that repair never buffers
+# them. Hold repair fails (RSZ-3009) on a net whose only loads are held
+# cells, and a held feed inverter is such a load, so the cells stay free.
 global_connect
-set_dont_touch [get_cells $held_cells]
 set_dont_touch [get_nets $held_nets]
 
 set near 0
