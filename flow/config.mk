@@ -87,3 +87,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+
+# The detailed router's last violations sit at the met4 pins on the write
+# edges of the turned SRAMs. In a run without a limit they fell only from
+# 870 to 826 between the 13th and 15th passes, at about 11 minutes a pass,
+# so routing stops after 16 passes and the rest is left to the ECO.
+export DETAILED_ROUTE_END_ITERATION = 16

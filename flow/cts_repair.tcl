@@ -75,7 +75,7 @@ foreach { iterm root_name } $::sram_clock_pins {
       set best_leaf $leaf
     }
   }
-  lassign [place_cell sky130_fd_sc_hd__clkbuf_16 sram_clock_$count $x $y] buffer site_distance
+  lassign [place_cell sky130_fd_sc_hd__clkbuf_16 sram_clock_buffer_$count $x $y] buffer site_distance
   set net [odb::dbNet_create $block sram_clock_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best_leaf findITerm A] getNet]

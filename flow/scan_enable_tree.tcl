@@ -53,7 +53,7 @@ foreach { size master } { 80 sky130_fd_sc_hd__buf_12 320 sky130_fd_sc_hd__buf_16
       incr sum_x $x
       incr sum_y $y
     }
-    lassign [place_cell $master scan_enable_$count \
+    lassign [place_cell $master scan_enable_buffer_$count \
       [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]] buffer distance
     set net [odb::dbNet_create $block scan_enable_$count]
     [$buffer findITerm X] connect $net

@@ -9,8 +9,9 @@ global-route overflow summed over met1 to met4. The record of each run is
 named in brackets in the first column: *Synthesis count at both ends of the
 crossbar reach* (synthesis count), *Placement and global route of both
 outlines* (placement), *Clock tree of the base outline* (clock tree) and
-*Global and detailed routing of the base outline* (routing). Rows after the
-tree use propagated clocks.
+*Global and detailed routing of the base outline* (routing) and
+*Read-channel rows and global routing of the base outline* (read channel).
+Rows after the tree use propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +124,39 @@ tree use propagated clocks.
      - 224
      - 3,550 after iteration 6
      -
+   * - fences for the port and outer write registers (read channel)
+     - scratch
+     - global placement, stopped (GPL-0304)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - port and outer write registers moved after placement (read channel)
+     - scratch
+     - global route
+     -
+     -
+     -
+     - 3,163
+     -
+     -
+   * - 20 um read-channel strip, spine 610 um (read channel)
+     - scratch
+     - global route and repair
+     - -0.167
+     - -0.3
+     -
+     - 0
+     -
+     -
+   * - narrow, 20 um strip, spine 648 um (read channel)
+     - e8569d4
+     - global route of the placed design
+     - -1.251
+     - -9.80
+     -
+     - 0
+     -
+     - 458,128

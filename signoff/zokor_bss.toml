@@ -1,5 +1,7 @@
 include = "signoff/zokor_bss.limits.toml"
 design = "design.json"
+# About 30,000 cells, eight SRAMs and a 4 mm2 die: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/results/sky130hd/zokor_bss/base/1_2_yosys.v"
