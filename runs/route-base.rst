@@ -156,3 +156,35 @@ was measured at the tree stage only (``make sram-pins``, placement
 parasitics): 144 address pins checked and 32 tied, over the limit on all
 144 at ss (best 0.045 ns), 112 at tt (best 0.030 ns) and 93 at ff. The 32
 pins that pass at tt are those with a row within 30 um.
+
+Routing on the read-channel strip
+---------------------------------
+
+After the read-channel change (record *Read-channel rows and global routing
+of the base outline*) global routing after the tree found no overflow at 0.1
+on every layer, with WNS -0.01 ns and hold met after the incremental repair.
+The detailed router then ran on eight threads without a pass limit. Its
+violation count after each pass::
+
+    62477 41522 38683 10788 4345 2707 2150 1782 1459 1267 929 870 826 815
+
+Pass 2 was mostly shorts on the lower layers (met1 22,550, met2 6,492), a
+sign that the guides had filled met1 and met2. By pass 12 what was left sat
+on met4 (489 spacing, 166 minimum-step and 86 short of 826), and the report
+of pass 10 places them in clusters along the write edges of the turned
+SRAMs (x near 30, 923, 1571 and 2464 um), at the ``din0`` and ``dout0``
+pins::
+
+    violation type: Metal Spacing
+        srcs: inst:group\[1\].bank.ram.memory net:net10123
+        bbox =  922.5800  266.5000  -  922.6100  266.7500  on Layer met4
+
+Those pins are met4 stubs 1.06 um long that, with the macro turned, point
+across met4's routing direction, next to the macro's own met4 obstruction.
+The late passes took about 11 minutes each and gained little, so the run
+was stopped in pass 15 and no database was written.
+
+For the next run the layer adjustment became 0.3 on met1 and 0.25 on met2
+(0.1 above), which still routes globally without overflow (0.45 and 0.35
+overflowed on 296 edges), and detailed routing stops after 16 passes
+(``DETAILED_ROUTE_END_ITERATION``).
