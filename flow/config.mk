@@ -88,8 +88,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
-# The detailed router's last violations sit at the met4 pins on the write
-# edges of the turned SRAMs. In a run without a limit they fell only from
-# 870 to 826 between the 13th and 15th passes, at about 11 minutes a pass,
-# so routing stops after 16 passes and the rest is left to the ECO.
-export DETAILED_ROUTE_END_ITERATION = 16
+# The detailed router's last violations sit at the met4 pins on the side
+# edges of the turned SRAMs. With the layer adjustments of global_route.tcl
+# the count fell to 808 by the 11th pass (about 35 minutes on 14 threads),
+# and the next four passes took nearly two hours to reach 803, so routing
+# stops after 11 passes and the rest is left to the ECO.
+export DETAILED_ROUTE_END_ITERATION = 11
+
+# The stock repair after detailed routing would run the router again after
+# each round of diodes, over the same stuck regions at the SRAM pins. Antennas
+# are repaired after global routing only (route.tcl), and what is left is
+# reported by check_antennas and sign-off.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
