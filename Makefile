@@ -98,7 +98,7 @@ clocks:
 	grep -h "^corner\|flop clock pins\|memory" $(REPORTS)/clock_*.rpt
 
 # ROUTING AND FINISH
-.PHONY: route gds sram-pins layout-image signoff
+.PHONY: route gds sram-pins layout-image route-image signoff
 route: cts
 	$(ORFS) route
 
@@ -122,6 +122,13 @@ layout-image:
 	mkdir -p doc/images
 	ODB_FILE=$(RESULTS)/6_final.odb IMAGE=$(CURDIR)/doc/images/routed_$(REVISION).png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/layout_image.tcl
+
+# The congestion map at global route after the tree and repair
+route-image:
+	test -f $(RESULTS)/5_1_grt.odb || $(MAKE) route
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_congestion.tcl RUN_LOG_NAME_STEM=route_congestion \
+		IMAGE_DIR=$(CURDIR)/doc/images
 
 # A full build from the checkout, then sign-off and the project's own checks
 ifeq ($(filter checks/checks.mk,$(MAKEFILE_LIST)),)

@@ -58,40 +58,60 @@ SRAM address pins
 -----------------
 
 The kit's Liberty limits the slew at ``addr0``, ``addr1`` and ``wmask0`` to
-0.04 ns. The flow reads a copy without that limit, and
-``report_sram_pins.tcl`` checks it with the kit's view at each corner. At
-the slow corner a buffer's output stage alone is slower than 0.04 ns, so
-``sram_drivers.tcl`` drives each address pin through an inverter pair
-(``inv_12`` then ``inv_16``) placed at the row site nearest to the pin and
-marked dont_touch. ``wmask0`` is tied by ``conb_1`` cells and needs nothing.
+0.04 ns, the edge of the range its tables are characterized over. The flow
+reads a copy without that limit, and the functional constraints set a
+design limit of 1.5 ns on every net. ``sram_drivers.tcl`` drives each
+address pin through an inverter pair (``inv_12`` then ``inv_16``) placed at
+the row site nearest to the pin, and holds the nets between them and the
+pin dont_touch until antenna repair. ``wmask0`` is tied by ``conb_1`` cells
+and needs nothing.
 
 Only 32 of the 144 address pins have a row within 30 um. The write-control
 ends of the macros (``addr0[8:2]``) lie in the row-free south and north
 channels, the outer macros' write edges in the edge channels, and most of
-``addr1`` along the read edges away from the read-channel rows. Those pins
-are 80 to 435 um from the nearest row, and no cell meets 0.04 ns through
-such a wire. Meeting the limit needs rows (with taps and rails) beside the
-address pins, which is a floorplan change.
+``addr1`` along the read edges away from the read-channel rows. At the slow
+corner the pair reaches 0.045 ns at best, so no placed driver meets the
+kit's 0.04 ns. The pins are therefore held to a design limit of 0.2 ns, and
+``report_sram_pins.tcl`` reports each pin against both limits at ss, tt and
+ff (``make sram-pins``). The macro's tables end at 0.04 ns of input slew, so
+its setup and hold times at these pins are extrapolated, which stays an open
+item (``signoff/pending``). The sign-off configuration lists the
+address pins under its macro-pin entry with that reason.
 
 Global routing
 --------------
 
-The platform derates met1 to met4 by 0.2 for global routing. After the tree,
-the scan chains, the scan-enable tree and about 800 hold buffers, the south
-half of the spine (the crossbar) and both mouths of the west read channel
-overflowed at that value. ``global_route.tcl`` sets 0.1 on met1 to met4 after
-placement, because the placer reads the value too.
+``global_route.tcl`` sets the layer adjustments after placement, because
+the placer reads the value too: 0.3 on met1, 0.25 on met2 and 0.1 on met3
+and met4. At 0.1 on every layer global routing found no overflow, but the
+detailed router met 22,550 met1 and 6,492 met2 shorts in its third pass,
+since the guides had filled the two lower layers beyond what the cell pins
+and rails leave. With 0.45 on met1 and 0.35 on met2 global routing
+overflowed on 296 edges.
 
-At 0.1 the spine is clean, but 224 edges still overflow at both ends of the
-north half of the west read channel, where placement puts most of the
-register port. Removing that needs a floorplan or placement change. The
-lower adjustment also lets global routing fill the crossbar band, and most
-of the detailed router's markers lie there.
+The read channels keep a 20 um strip of rows beside each macro's read edge
+and stop 35 um short of each macro end (``channels.tcl``), so that the
+channel mouths stay free for the wires that cross them. The record
+*Read-channel rows and global routing of the base outline* gives the cause
+and the trials.
+
+``doc/images/congestion_routed_base.png`` is the routing congestion map of
+the base design at global route, after the tree, the timing repair and the
+antenna diodes (``make route-image``, which routes ``5_1_grt.odb`` globally
+again with the same adjustments). The macros show as full, since they leave
+no tracks on met1 to met4.
 
 Antennas are repaired after global routing with a ratio margin of 30
-(``route.tcl``), and again after detailed routing by the stock step. The
-repair after global routing has not yet run on this design, since the first
-routed run had to skip it.
+(``route.tcl``), in five rounds of jumpers and diodes; on the base design
+they inserted 8,344 diodes and left 19 nets over the margin. The stock repair
+after detailed routing is skipped, since each of its rounds runs the
+detailed router again over the regions at the SRAM pins where it is stuck.
+
+Detailed routing stops after 11 passes (``DETAILED_ROUTE_END_ITERATION``).
+On the base design the violations fell to 808 by then, nearly all of them
+on met4 and met3 at the data and address pins of the macros' side edges;
+four more passes took nearly two hours and reached 803. The record *Release
+build and full sign-off of the base outline* gives the breakdown.
 
 Running the flow
 ----------------
@@ -112,9 +132,12 @@ Running the flow
        SRAM clock pin against the flop mean
    * - ``make sram-pins``
      - slew at every SRAM address and write mask pin at ss, tt and ff
-       against the kit's limit
+       against the kit's limit and the design limit of 0.2 ns
    * - ``make layout-image``
      - ``doc/images/routed_base.png`` from the final database
+   * - ``make route-image``
+     - ``doc/images/congestion_routed_base.png``, the congestion map at
+       global route
    * - ``make signoff``
      - the whole build, then ``signoff run`` and the project's final checks
 
