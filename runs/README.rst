@@ -9,8 +9,11 @@ global-route overflow summed over met1 to met4. The record of each run is
 named in brackets in the first column: *Synthesis count at both ends of the
 crossbar reach* (synthesis count), *Placement and global route of both
 outlines* (placement), *Clock tree of the base outline* (clock tree) and
-*Global and detailed routing of the base outline* (routing) and
-*Read-channel rows and global routing of the base outline* (read channel).
+*Global and detailed routing of the base outline* (routing),
+*Read-channel rows and global routing of the base outline* (read channel)
+and *Release build and full sign-off of the base outline* (release). Rows
+of the release record after global routing give sign-off's figures from the
+routed database, with its own extraction.
 Rows after the tree use propagated clocks.
 
 .. list-table::
@@ -160,3 +163,39 @@ Rows after the tree use propagated clocks.
      - 0
      -
      - 458,128
+   * - release, first start (release)
+     - 29c0857
+     - detailed routing, stopped in pass 15
+     - -0.213
+     - -0.2
+     - met
+     - 0
+     - 803 after pass 14
+     -
+   * - release (release)
+     - 4cddf95
+     - GDS and full sign-off
+     - -1.034
+     - -6.84
+     - +0.029
+     - 0
+     - 808 router, 456 deck
+     - 511,289
+   * - side pins on met3 tracks (release)
+     - scratch
+     - detailed routing, stopped after pass 7
+     - -0.053
+     - -0.1
+     - met
+     - 0
+     - 570 after pass 7
+     -
+   * - narrow through the tree (release)
+     - 29c0857
+     - global route, stopped by GRT-0232 after repair
+     - +0.005
+     - 0.0
+     - met
+     - 0
+     -
+     -

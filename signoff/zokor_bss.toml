@@ -47,12 +47,6 @@ from = ["port.ack_sync.reset_n"]
 modes = ["func"]
 reason = "the registered reg_rst_n reaches core_clk only through its own two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["port.ack_sync.reset_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizer is a scan stage of the core chains, so its reset path carries no function"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

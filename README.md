@@ -8,67 +8,92 @@ delayed doses of all 64 beams, with their firing phases, as eight 64-bit
 beats. It is one flat block on sky130hd at 75 MHz with about 30,000 cells and
 eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![placed base outline](doc/images/placement_base.png)
+![routed base outline](doc/images/routed_base.png)
 
-The picture shows the placed base outline: two rows of four turned SRAMs, two
-columns on each side of the logic spine, with the stream pins under the spine
-on the south edge.
+The picture shows the routed base outline (`make layout-image`, fill cells
+hidden): two rows of four turned SRAMs, two columns on each side of the logic
+spine, with the stream pins under the spine on the south edge. The
+congestion map at global route is `doc/images/congestion_routed_base.png`,
+and the placed outline `doc/images/placement_base.png`.
 
 ## Status
 
-**Not signed off.** The full-size RTL passes its bench, coverage and mutants,
-and the design is placed on its designed floorplan in both outlines. The
-clock tree is built and repaired, but global routing after the tree still
-overflows, no routed database or GDS exists yet and no full sign-off run has
-been made, so every layout, timing and deck check of `signoff` is still open
-(`signoff/pending`).
+**Not signed off.** The base design is built from the checkout to GDS by
+`make signoff`, and the whole sign-off has run on it in both modes and at
+all three corners (commit 4cddf95, run record *Release build and full
+sign-off of the base outline*). Its verdict is `SIGNOFF OPEN`: 22 checks
+pass, and routing, antenna, drc, lvs, slack, clocks and electrical are open,
+each with its figure in `signoff/pending`. Nearly all routing and deck
+violations sit at the data and address pins on the side edges of the turned
+SRAMs; the ECO stage for them is not written.
 
 | item | state | figures from |
 |---|---|---|
 | specification, interface, design review | done | `doc/` |
 | RTL, reference model, testbench | done, `XBAR_REACH` 64 | commit 3cae777 (RTL) |
-| bench, coverage, mutants in `signoff` | pass | `signoff run ... --only lock,design,bench,coverage,mutants` at commit c7f2899 |
-| constraints for `func` and `shift` | done, early sign-off passes on the placed base | `build/signoff/ci-early` |
-| floorplan, power grid, placement, both outlines | done | `build/flow`, commits 3cae777 (RTL) and 8fe2824 (floorplan) |
-| scan chains stitched by placement | script done, in the flow after global placement | `flow/scan_stitch.tcl` |
-| clock tree | built, SRAM clock pins on the register tree, setup and hold repaired | run record *Clock tree of the base outline* |
-| global and detailed routing, GDS | open: 224 overflowing edges after the tree, at the ends of the west read channel | run record *Global and detailed routing of the base outline* |
-| full sign-off, both modes and all corners | not run | |
-| narrow outline | placed, global route overflows on 139 edges | run record *Placement and global route of both outlines* |
-| `make ci` from a clean checkout | passes (about 18 minutes on four threads) | the CI files of commit 40e02c4 |
-| RTL freeze | not declared | |
+| bench, coverage, mutants, gate-level simulation, equivalence | pass | full sign-off at commit 4cddf95 |
+| constraints for `func` and `shift` | sdc, constrained and exceptions pass | full sign-off at commit 4cddf95 |
+| floorplan, power grid, placement | done; placement, macros, grid and IR pass | full sign-off at commit 4cddf95 |
+| scan chains stitched by placement | 7 chains of 947 to 948 flops on `core_clk`, one of 83 on `reg_clk`; shift simulation on the final netlist passes | `make checks-final` at commit 4cddf95 |
+| clock tree | built, SRAM clock pins on the register tree; port skew and clock slew open | run record *Release build and full sign-off of the base outline* |
+| global routing | no overflow | same |
+| detailed routing, GDS | GDS written; 808 router violations, 456 deck violations, 3 shorts, 182 antenna nets open | same |
+| full sign-off, both modes and all corners | run, `SIGNOFF OPEN` | same; figures in `runs/signoff.csv` |
+| narrow outline | through the tree; global route stops after repair (GRT-0232) | same |
+| `make ci` from a clean checkout | passes | the CI files of this commit |
+| RTL freeze | declared at commit 3cae777 | below |
 
-The block is one flat level, so there is no hierarchy to time flat.
+The block is one flat level, so there is no hierarchy to time flat: sign-off
+times the whole block at once.
+
+**RTL freeze.** The RTL is frozen at commit 3cae777, the last commit that
+changed `rtl/`. After it, an RTL change needs a reason from a report, a
+review or a failing test. The full sign-off run has not called for one yet.
+Its worst setup path starts at an SRAM read port, which the kit's Liberty
+launches on the falling clock edge, so the read data has half a period to
+reach `bank.dose`; 2.44 ns of that path is one gate whose net the antenna
+diodes loaded after the last repair, a flow fault to mend first. Registering
+the read data before the bank's multiplexers would be the RTL answer if the
+flow fix does not close the path. Other RTL-side candidates (the `warp` and
+`trigger_count` ripple adders, `rst_n` into the clock-gate enables) are
+listed in the run records.
 
 ## Targets and results
 
-Measured at placement unless noted (slow corner ss_100C_1v60 with 5% derates
-and 0.4 ns uncertainty, ideal clocks, placement parasitics). Figures that
-rest on the SRAM's typical-only view are estimates.
+From the full sign-off at commit 4cddf95 (routed database, sign-off's own
+extraction; setup at ss 1.60 V 100 C, hold at ff) unless noted. Figures on
+paths through the SRAMs rest on the kit's typical-only view and are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at ss | 13.333 ns | placed WNS -0.647 ns, TNS -1.95 ns (base, before repair); after the tree and repair WNS -0.067 ns, TNS -0.10 ns | run records *Placement and global route of both outlines* and *Clock tree of the base outline* |
-| hold at ff | 0.05 ns uncertainty | -0.046 ns after the tree and 820 hold buffers | run record *Clock tree of the base outline* |
-| register-port clock | 40 ns, asynchronous | met, worst reg_clk slack +19.6 ns | run record *Placement and global route of both outlines* |
-| scan shift | 25 MHz, 8 chains | 7 chains of 947 to 948 flops and one of 83, shift slack +9.27 ns before the tree | `flow/scan_stitch.tcl` on the placed base |
-| throughput | 8 cycles per line, 600 Mdot/s | 8 cycles per line, 600 Mdot/s | bench `test=workload` |
-| trigger to first beat | at most 10 cycles | 8 cycles in every run | bench, all runs |
-| starting utilization | 42% | 42.0% of the placeable area (68.7% by ORFS's count with the macros) | `checks/floorplan.tcl` on `2_floorplan.odb` |
-| outline | about 1.6 : 1 | 2512.52 x 1569.44 um core, 1.60 | *Zokor-BSS floorplan*, section Outline |
-| routing layers | signals met1 to met4, grid met4 and met5 | met1 to met4 set in the flow | `flow/config.mk` |
-| static IR drop | 3% per rail, SRAM at 10 mW | not run | |
-| planned size | 35,000 cells | 29,317 at reach 64, 24,821 at reach 32, planned size corrected to about 30,000 | run record *Synthesis count at both ends of the crossbar reach* |
-| line and branch coverage | 90% | 99.5% and 98.3% | `signoff ... --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff ... --only mutants` |
+| core clock, setup at ss | 13.333 ns | WNS -1.034 ns, 21 of 14,076 endpoints, SRAM `dout1` to `bank.dose` (flow at global route: -0.213 ns) | release record |
+| hold at ff | 0.05 ns uncertainty | +0.029 ns | release record |
+| register-port clock | 40 ns, asynchronous | met; the crossings between the clocks meet their maximum delays with 8.93 ns to spare at ss | release record |
+| scan shift | 25 MHz, 8 chains | shift mode met; 8 chains flushed on the final netlist | release record |
+| clock port skew | 0.5 ns | 0.536 ns on `core_clk` at ss | release record |
+| throughput | 8 cycles per line, 600 Mdot/s | 8 cycles per line, 600.02 Mdot/s | sign-off goals |
+| trigger to first beat | at most 10 cycles | 8 cycles | sign-off goals |
+| starting utilization | 42% | 42.08% of the placeable area | *Zokor-BSS floorplan*, section Spine and utilization |
+| outline | about 1.6 : 1 | 2551.62 x 1569.44 um core, 1.63; die 2572 x 1591 um | *Zokor-BSS floorplan*, section Outline |
+| routing layers | signals met1 to met4, grid met4 and met5 | met1 to met4, no overflow at global route | release record |
+| static IR drop | 3% per rail, SRAM at 10 mW | 0.03% VDD, 0.02% VSS, fed at every met5 pin shape (no bump positions given) | release record |
+| planned size | 35,000 cells (limit 70,000) | 29,309 synthesized cells; 511,289 um2 of cells after routing | release record |
+| line and branch coverage | 90% | 99.5% and 98.3% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
+| power | | 135.18 mW at 75 MHz | release record |
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI: installs what is missing and runs `make ci` |
-| `make ci` | bench, mutants, flow through placement, early sign-off, floorplan and four-state checks |
+| `make ci` | bench, coverage, mutants, flow through placement, early sign-off, floorplan and four-state checks |
 | `make synth`, `make floorplan`, `make place`, `make grt` | the flow stages of the base outline; add `REVISION=narrow` for the narrow one |
+| `make cts`, `make route`, `make gds` | clock tree, routing, and the final database, netlist, SPEF and GDS |
+| `make clocks`, `make sram-pins` | insertion delay and skew of both clocks, and the SRAM address-pin slew, at ss, tt and ff |
+| `make layout-image`, `make route-image` | the routed picture and the congestion map at global route |
+| `make signoff` | the whole build, then `signoff run signoff/zokor_bss.toml` and the project's final checks (four-state and scan-shift simulation on the final netlist) |
 
 The test command is `make ci`. Required tools: `signoff` (the sign-off
 command of this machine, which judges every result), OpenROAD-flow-scripts in
