@@ -202,3 +202,31 @@ The mutant check leaves three mutants that no test at the ports can see.
        the address of slot ``n + 1`` in the cycle in which slot ``n`` reads
        line ``n - 511`` there, and the memory model returns the stored word
        for a read and a write of one address in the same cycle.
+
+Checks on the netlists
+----------------------
+
+Two simulations of the project's own, in Icarus Verilog with the kit's cell
+and SRAM models, run on the netlists (``checks/``, ``make checks-ci`` and
+``make checks-final``). Each is seen to fail once on a bad input.
+
+- Four-state simulation (``checks/xprop``): the block starts with every
+  flop and memory word unknown, both resets are applied, and a short
+  workload runs. After reset no control output (``stripe_tready``,
+  ``beat_tvalid``, ``beat_tlast``, ``pt_line_start``, ``pt_fault``,
+  ``reg_ack``, ``scan_out``) may be unknown, nor ``beat_tdata`` in a valid
+  beat or ``reg_rdata`` on an acknowledged read. It runs on the RTL and the
+  synthesized netlist in CI, and on the final netlist in ``make signoff``.
+  The bad input is the synthesized netlist in which the flop behind
+  ``beat_tvalid`` takes its own output as data, so that the reset no longer
+  clears it, and the check then fails on ``beat_tvalid``.
+- Scan-shift simulation (``checks/scan_shift``): with ``scan_en`` high, a
+  pattern of 256 bits is shifted through each of the eight chains of the
+  final netlist and compared at ``scan_out``. The bad input is the final
+  netlist with chain 3 cut, and the check then fails on chain 3.
+
+On the final netlist of the release run (record *Release build and full
+sign-off of the base outline*) the four-state simulation judged 508
+``core_clk`` and 169 ``reg_clk`` cycles with every control output known, and
+the scan-shift simulation found 0 of 256 bits wrong on each chain (948, 948,
+948, 947, 947, 947, 947 and 83 flops).
