@@ -207,3 +207,14 @@ run was made again on the same database with ``--record``
 ``runs/signoff.csv``. Verdict ``SIGNOFF OPEN``: 22 checks passed, and
 routing, antenna, drc, lvs, slack, clocks and electrical are open, each
 with its row in ``signoff/pending``; record was not compared on that run.
+
+Trial: repair after the diodes
+------------------------------
+
+A trial in a scratch work tree (eight threads) ran the global-route stage
+again from the release run's ``4_cts.odb``, with ``repair_design`` added at
+the end of ``route.tcl``, after the antenna repair, to mend the nets that
+the diodes load. It stopped twice with EST-0104 (inconsistent parasitics
+state), once at ``global_route -start_incremental`` and once at
+``estimate_parasitics -global_routing`` placed before it, so it gave no
+figure. How to repair timing and slew after the diodes stays open.
