@@ -97,6 +97,15 @@ clocks:
 	done
 	grep -h "^corner\|flop clock pins\|memory" $(REPORTS)/clock_*.rpt
 
+# IR FEED
+# Sign-off feeds each rail at the ends of its met5 straps, from this file.
+SOURCES_FILE = signoff/zokor_bss$(if $(filter narrow,$(REVISION)),_narrow).sources.toml
+.PHONY: power-sources
+power-sources:
+	test -f $(RESULTS)/2_floorplan.odb || $(MAKE) floorplan
+	ODB_FILE=$(RESULTS)/2_floorplan.odb FLOORPLAN_NAME=2_floorplan.odb SOURCES_FILE=$(SOURCES_FILE) \
+		$(OPENROAD) flow/power_sources.tcl
+
 # ROUTING AND FINISH
 .PHONY: route gds sram-pins layout-image route-image signoff
 route: cts
@@ -105,15 +114,15 @@ route: cts
 gds: route
 	$(ORFS) finish
 
-# Slew at the SRAM address and write mask pins against the kit's view and the
-# design limit of 0.2 ns
+# Slew at the SRAM address and write mask pins against the kit's view, and
+# the distance from each address, mask and control pin to its driver
 sram-pins:
 	status=0; \
 	for corner in $(REPORT_CORNERS); do \
 		$(REPORT_ENV) CORNER=$$corner $(OPENROAD) flow/report_sram_pins.tcl > $(REPORTS)/sram_pins_$$corner.rpt \
 			|| { cat $(REPORTS)/sram_pins_$$corner.rpt; exit 1; }; \
 		grep "^corner" $(REPORTS)/sram_pins_$$corner.rpt; \
-		grep -q " 0 over 0.2 ns" $(REPORTS)/sram_pins_$$corner.rpt || status=1; \
+		grep -q " 0 over the kit limit.* 0 drivers over" $(REPORTS)/sram_pins_$$corner.rpt || status=1; \
 	done; \
 	exit $$status
 
@@ -135,10 +144,13 @@ ifeq ($(filter checks/checks.mk,$(MAKEFILE_LIST)),)
 include checks/checks.mk
 endif
 
-signoff: gds
+signoff: gds power-sources
 	signoff run signoff/zokor_bss.toml -j $(THREADS); echo $$? > $(WORK_HOME)/signoff.status
-	$(MAKE) --no-print-directory checks-final
-	exit $$(cat $(WORK_HOME)/signoff.status)
+	status=0; \
+	for target in checks-final check-floorplan sram-pins clocks; do \
+		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	test $$status -eq 0 && exit $$(cat $(WORK_HOME)/signoff.status)
 
 # CI
 # The bench, coverage and mutants on the RTL, the flow through placement, the

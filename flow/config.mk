@@ -72,6 +72,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC)
 export HOLD_SLACK_MARGIN = 0.05
 
+# REPAIR MARGINS
+# repair_design leaves a fifth of each slew and capacitance limit free, for
+# the routed wires and the diodes that come after it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # The tree's non-default rules cost the crowded spine tracks, and global
 # routing drops them again one net per round of its overflow iterations.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -97,6 +103,6 @@ export DETAILED_ROUTE_END_ITERATION = 11
 
 # The stock repair after detailed routing would run the router again after
 # each round of diodes, over the same stuck regions at the SRAM pins. Antennas
-# are repaired after global routing only (route.tcl), and what is left is
+# are repaired after global routing (route.tcl), and what is left is
 # reported by check_antennas and sign-off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -103,6 +103,93 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 
+# CLOCK GATE BRANCHES
+# The tree builder balances each gated branch against the free tree from its
+# own estimates. At the slow corner the branch means then lay from 1.7 ns
+# before the free tree's mean to 0.6 ns after it, and setup between gated
+# and free registers failed by as much. Each early branch gets delay buffers
+# between the tree and its gate, one a round, until it is within 0.15 ns.
+proc branch_clock_pins { gate } {
+  set pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    foreach sink [$net getITerms] {
+      if { ![$sink isInputSignal] } {
+        continue
+      }
+      set master [[$sink getInst] getMaster]
+      if { [$master isSequential] && [$master findMTerm GCLK] eq "NULL" } {
+        lappend pins [sta::find_pin [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      } elseif { [regexp {__clk(buf|inv)_|__(buf|inv)_} [$master getName]] } {
+        foreach output [[$sink getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+set branches [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] findMTerm GCLK] ne "NULL" } {
+    set pins [branch_clock_pins $inst]
+    if { [llength $pins] > 0 } {
+      dict set branches $inst $pins
+    }
+  }
+}
+set gated [dict create]
+foreach pin [concat {*}[dict values $branches]] {
+  dict set gated [get_full_name $pin] 1
+}
+set delay_count 0
+for { set round 0 } { $round < 8 } { incr round } {
+  estimate_parasitics -placement
+  set free {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if { ![dict exists $gated [get_full_name $pin]] } {
+      lappend free $pin
+    }
+  }
+  set target [mean_arrival $free]
+  set inserted 0
+  dict for { gate pins } $branches {
+    set gap [expr { $target - [mean_arrival $pins] }]
+    if { $gap < 0.15 } {
+      continue
+    }
+    set cell [expr { $gap > 0.5 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2" }]
+    set clock_pin [$gate findITerm CLK]
+    lassign [center [$gate getBBox]] x y
+    insert_buffer -buffer_cell $cell -net [[$clock_pin getNet] getName] \
+      -load_pins [sta::find_pin [$gate getName]/CLK] \
+      -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+      -buffer_name branch_delay_$delay_count -net_name branch_delay_$delay_count
+    incr delay_count
+    incr inserted
+  }
+  puts [format "branch round %d: free tree mean %.3f ns, %d delay buffers added" $round $target $inserted]
+  if { $inserted == 0 } {
+    break
+  }
+}
+estimate_parasitics -placement
+dict for { gate pins } $branches {
+  puts [format "branch %-48s %4d clock pins, mean %.3f ns" [$gate getName] [llength $pins] [mean_arrival $pins]]
+}
+
 # SRAM ADDRESS DRIVERS
 source [file join [file dirname [info script]] sram_drivers.tcl]
 

@@ -40,50 +40,64 @@ if { [info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne "" } {
   estimate_parasitics -placement
 }
 
-# PIN SLEW
-# No cell meets the kit's limit at the slow corner, so the address pins are
-# judged against a design limit of 0.2 ns. The kit's limit is reported too.
-set design_limit 0.2
-set failures 0
-set over_kit 0
+# PIN SLEW AND DRIVER DISTANCE
+# Every address, write mask and control pin must be driven by a cell whose
+# centre lies within 20 um of the pin, and the address and write mask pins
+# must meet the kit's slew limit.
+set reach 20.0
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set slew_misses 0
+set far 0
 set worst 0.0
+set farthest 0.0
 set checked 0
 set tied 0
-puts [format "%-44s %-28s %8s %8s" pin driver "slew ns" "kit ns"]
+puts [format "%-44s %-16s %8s %8s %8s" pin driver "slew ns" "kit ns" "um"]
 foreach inst $srams {
   set bus_limits [dict get $limits [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
     set name [[$iterm getMTerm] getName]
     set bus [lindex [split $name \[] 0]
-    if { ![dict exists $bus_limits $bus] } {
+    if { ![dict exists $bus_limits $bus] && $name ni { csb0 csb1 web0 } } {
       continue
     }
-    set limit [dict get $bus_limits $bus]
     set driver "none"
+    set distance inf
     foreach other [[$iterm getNet] getITerms] {
       if { [$other isOutputSignal] } {
-        set driver [[[$other getInst] getMaster] getName]
+        set cell [[$other getInst] getBBox]
+        set pin_box [$iterm getBBox]
+        set dx [expr { abs(([$cell xMin] + [$cell xMax]) - ([$pin_box xMin] + [$pin_box xMax])) / 2.0 }]
+        set dy [expr { abs(([$cell yMin] + [$cell yMax]) - ([$pin_box yMin] + [$pin_box yMax])) / 2.0 }]
+        set distance [expr { hypot($dx, $dy) / $units }]
+        set driver [string map {sky130_fd_sc_hd__ ""} [[[$other getInst] getMaster] getName]]
       }
     }
-    if { [string match *__conb_* $driver] } {
-      incr tied
-      continue
+    set farthest [expr { max($farthest, $distance) }]
+    set verdict ""
+    if { $distance > $reach } {
+      set verdict "FAIL far"
+      incr far
     }
     set pin [sta::find_pin [$inst getName]/$name]
     set slew [get_property $pin slew_max]
-    set worst [expr { max($worst, $slew) }]
-    incr checked
-    set verdict ""
-    if { $slew > $limit } {
-      set verdict "over kit"
-      incr over_kit
+    set limit [expr { [dict exists $bus_limits $bus] ? [dict get $bus_limits $bus] : "" }]
+    if { [string match conb_* $driver] } {
+      incr tied
+    } elseif { $limit ne "" } {
+      set worst [expr { max($worst, $slew) }]
+      incr checked
+      if { $slew > $limit } {
+        set verdict [string trim "$verdict FAIL slew"]
+        incr slew_misses
+      }
     }
-    if { $slew > $design_limit } {
-      set verdict FAIL
-      incr failures
-    }
-    puts [format "%-44s %-28s %8.4f %8.3f %s" [get_full_name $pin] [string map {sky130_fd_sc_hd__ ""} $driver] $slew $limit $verdict]
+    puts [format "%-44s %-16s %8.4f %8s %8.1f %s" [get_full_name $pin] $driver $slew $limit $distance $verdict]
   }
 }
-puts [format "corner %s: %d pins checked, %d tied, %d over the kit limit, %d over %.1f ns, worst %.4f ns" \
-  $::env(CORNER) $checked $tied $over_kit $failures $design_limit $worst]
+puts [format "corner %s: %d address and mask pins checked, %d tied, %d over the kit limit (worst %.4f ns), %d drivers over %.0f um (farthest %.1f um)" \
+  $::env(CORNER) $checked $tied $slew_misses $worst $far $reach $farthest]
+if { $checked == 0 } {
+  puts "FAIL: no SRAM pin was checked"
+  exit 1
+}

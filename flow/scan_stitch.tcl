@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] sites.tcl]
+
 proc box_center { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
@@ -41,7 +43,7 @@ proc buffered_root { net } {
         set driver [$iterm getInst]
       }
     }
-    if { $driver eq "NULL" || ![regexp {__buf_[0-9]+$} [[$driver getMaster] getName]] } {
+    if { $driver eq "NULL" || ![regexp {__(clk)?(buf|dlybuf4s[0-9]+|dlygate4sd[0-9])_[0-9]+$} [[$driver getMaster] getName]] } {
       return $net
     }
     set net [[$driver findITerm A] getNet]
@@ -238,6 +240,18 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set previous [odb::dbNet_create $block [$bterm getName]]
     $bterm connect $previous
   }
+
+  # Each chain starts behind a buffer at its input pin, as every other port
+  # does after buffer_ports.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  lassign [nearest_site [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm X] connect $previous
+
   set position 0
   foreach flop [lindex $orders $chain] {
     [$flop findITerm SCD] connect $previous

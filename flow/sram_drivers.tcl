@@ -1,62 +1,111 @@
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# The kit limits the slew at the SRAM address and write mask pins to 0.04 ns.
-# At the slow corner a buffer's own output stage is slower than that, so each
-# pin gets a pair of inverters: inv_16 at the pin, fed by inv_12 beside it.
-# Write mask pins that are tied need nothing.
-set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+proc pin_driver { iterm } {
+  foreach other [[$iterm getNet] getITerms] {
+    if { [$other isOutputSignal] } {
+      return $other
+    }
+  }
+  return NULL
+}
 
-set count 0
+# Puts a new cell at the row site nearest to an SRAM pin, between the pin and
+# its old net, and returns the cell and its distance in um.
+proc drive_pin { iterm master name input output } {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [place_cell $master $name {*}[center [$iterm getBBox]]] cell distance
+  set net [$iterm getNet]
+  set pin_net [odb::dbNet_create $block $name]
+  $iterm disconnect
+  [$cell findITerm $input] connect $net
+  [$cell findITerm $output] connect $pin_net
+  $iterm connect $pin_net
+  return [list $cell $pin_net [expr { $distance / double($units) }]]
+}
+
+# SRAM PIN DRIVERS
+# The kit limits the slew at the address and write mask pins to 0.04 ns. At
+# the slow corner a pair of clkinv_16 gives 0.034 ns into 12 fF, so each such
+# pin gets one at the nearest row, fed by a second beside it. Tied write
+# mask pins get a tie cell of their own at the pin. The chip select and
+# write enable pins get a buffer at the pin, so that no SRAM input hangs on a
+# long wire.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set pairs 0
+set ties 0
+set buffers 0
 set distances {}
 set held_nets {}
+set old_ties {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] ne "BLOCK" } {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if { ![regexp {^(addr0|addr1|wmask0)\[} [[$iterm getMTerm] getName]] } {
+    set pin [[$iterm getMTerm] getName]
+    if { [$iterm getNet] eq "NULL" || ![$iterm isInputSignal] } {
       continue
     }
-    set net [$iterm getNet]
-    set tied 0
-    foreach other [$net getITerms] {
-      if { [$other isOutputSignal] && [[$other getInst] getMaster] eq $tie_master } {
-        set tied 1
-      }
+    set driver [pin_driver $iterm]
+    if { [regexp {^(addr0|addr1|wmask0)\[} $pin] && $driver ne "NULL" \
+      && [[$driver getInst] getMaster] eq $tie_master } {
+      set name sram_tie_$ties
+      lassign [center [$iterm getBBox]] x y
+      lassign [place_cell sky130_fd_sc_hd__conb_1 $name $x $y] tie distance
+      set tie_net [odb::dbNet_create $block $name]
+      $iterm disconnect
+      [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+      $iterm connect $tie_net
+      lappend old_ties [$driver getInst]
+      lappend distances [expr { $distance / double($units) }]
+      lappend held_nets $name
+      incr ties
+    } elseif { [regexp {^(addr0|addr1|wmask0)\[} $pin] } {
+      set name sram_address_$pairs
+      lassign [drive_pin $iterm sky130_fd_sc_hd__clkinv_16 ${name}_driver A Y] cell pin_net distance
+      lassign [drive_pin [$cell findITerm A] sky130_fd_sc_hd__clkinv_16 ${name}_feed A Y] feed inner_net
+      lappend distances $distance
+      lappend held_nets [$pin_net getName] [$inner_net getName]
+      incr pairs
+    } elseif { [regexp {^(csb0|csb1|web0)$} $pin] } {
+      set name sram_control_$buffers
+      lassign [drive_pin $iterm sky130_fd_sc_hd__buf_6 $name A X] cell pin_net distance
+      lappend distances $distance
+      lappend held_nets [$pin_net getName]
+      incr buffers
     }
-    if { $tied } {
-      continue
-    }
-
-    set name sram_address_$count
-    lassign [place_cell sky130_fd_sc_hd__inv_12 ${name}_feed {*}[center [$iterm getBBox]]] feed distance
-    lassign [place_cell sky130_fd_sc_hd__inv_16 ${name}_driver {*}[center [$iterm getBBox]]] driver distance
-    lappend distances [expr { $distance / double($units) }]
-    set inner_net [odb::dbNet_create $block ${name}_inverted]
-    set pin_net [odb::dbNet_create $block $name]
-    $iterm disconnect
-    [$feed findITerm A] connect $net
-    [$feed findITerm Y] connect $inner_net
-    [$driver findITerm A] connect $inner_net
-    [$driver findITerm Y] connect $pin_net
-    $iterm connect $pin_net
-    lappend held_nets [$inner_net getName] [$pin_net getName]
-    incr count
   }
 }
 
-# Only the two nets of each pair are held, so that repair never buffers
-# them. Hold repair fails (RSZ-3009) on a net whose only loads are held
-# cells, and a held feed inverter is such a load, so the cells stay free.
+# Tie cells left without a load are removed.
+foreach tie [lsort -unique $old_ties] {
+  set loads 0
+  foreach iterm [$tie getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1 } {
+      incr loads
+    }
+  }
+  if { $loads == 0 } {
+    foreach iterm [$tie getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$iterm isOutputSignal] } {
+        $iterm disconnect
+        if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    odb::dbInst_destroy $tie
+  }
+}
+
+# Only the nets at the pins are held, so that repair never buffers them.
+# Hold repair fails (RSZ-3009) on a net whose only loads are held cells, and
+# a held feed inverter is such a load, so the cells stay free.
 global_connect
 set_dont_touch [get_nets $held_nets]
 
-set near 0
-foreach distance $distances {
-  if { $distance <= 30.0 } {
-    incr near
-  }
-}
-puts [format "SRAM address drivers on %d pins, %d within 30 um of their row site, farthest %.0f um" \
-  $count $near [tcl::mathfunc::max {*}$distances]]
+puts [format "SRAM pins: %d driver pairs, %d tie cells, %d control buffers, farthest row site %.1f um" \
+  $pairs $ties $buffers [tcl::mathfunc::max {*}$distances]]

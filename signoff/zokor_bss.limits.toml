@@ -78,3 +78,9 @@ min = 600.0
 [[goal]]
 figure = "bench_max_trigger_latency"
 max = 10.0
+
+# OUTLINE
+# The base outline at 42% utilization of the placeable area, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 4100000.0

@@ -1,4 +1,4 @@
-include = "signoff/zokor_bss.limits.toml"
+include = ["signoff/zokor_bss.limits.toml", "signoff/zokor_bss.sources.toml"]
 design = "design.json"
 # About 30,000 cells, eight SRAMs and a 4 mm2 die: every tool gets three times its usual time.
 patience = 3
