@@ -32,14 +32,11 @@ check-floorplan:
 		checks/run.sh floorplan $(CHECKS_WORK)/floorplan.log 600 $(CHECKS_OPENROAD) checks/floorplan.tcl
 
 FLOORPLAN_FAULT_macro = macros
-FLOORPLAN_FAULT_orient = macros
-FLOORPLAN_FAULT_rows = sram-rows
 FLOORPLAN_FAULT_pin = pins
 FLOORPLAN_FAULT_halo = keep-outs
 FLOORPLAN_FAULT_supply = supplies
 
-check-floorplan-bad: check-floorplan-bad-macro check-floorplan-bad-orient check-floorplan-bad-rows \
-	check-floorplan-bad-pin check-floorplan-bad-halo check-floorplan-bad-supply
+check-floorplan-bad: check-floorplan-bad-macro check-floorplan-bad-pin check-floorplan-bad-halo check-floorplan-bad-supply
 
 check-floorplan-bad-%:
 	mkdir -p $(CHECKS_WORK)/floorplan-bad

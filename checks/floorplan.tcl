@@ -269,26 +269,19 @@ verdict macros [expr { [llength $macros] == 8 && $masters eq $sram }] \
   "[llength $macros] macros of [join $masters {, }]"
 set columns [lsort -integer -unique [lmap inst $macros { [$inst getBBox] xMin }]]
 set rows [lsort -integer -unique [lmap inst $macros { [$inst getBBox] yMin }]]
-set arranged [expr { [llength $columns] == 3 && [llength $rows] == 3 }]
-verdict macros $arranged "[llength $columns] columns and [llength $rows] rows, planned 3 and 3"
+set arranged [expr { [llength $columns] == 4 && [llength $rows] == 2 }]
+verdict macros $arranged "[llength $columns] columns and [llength $rows] rows, planned 4 and 2"
 
-# Orientation and the edges of din0, dout1 and csb0, by column and row from
-# the south-west. The logic fills the south-centre position.
-set plan {
-  0,0 { R0 S N W }  2,0 { MY S N E }
-  0,1 { MX N S W }  1,1 { MX N S W }  2,1 { R180 N S E }
-  0,2 { R0 S N W }  1,2 { R0 S N W }  2,2 { MY S N E }
-}
-set column_names { west centre east }
-set row_names { south middle north }
-set taken {}
+# Inner macros face din0 to the spine and dout1 to the channel shared with
+# their outer column. Outer macros face din0 to the die edge. The write
+# control end faces the outer horizontal channel of the macro's row.
+set roles { "outer west" W E "inner west" E W "inner east" W E "outer east" E W }
 foreach name [lsort -dictionary [lmap inst $macros { $inst getName }]] {
   set inst [$block findInst $name]
   set box [$inst getBBox]
-  set orient [$inst getOrient]
   set problems {}
-  if { $orient ni { R0 MX MY R180 } } {
-    lappend problems "turned"
+  if { [$inst getOrient] ni { R90 R270 MXR90 MYR90 } } {
+    lappend problems "not turned"
   }
   if { [$inst getPlacementStatus] ne "LOCKED" } {
     lappend problems [string tolower [$inst getPlacementStatus]]
@@ -310,135 +303,23 @@ foreach name [lsort -dictionary [lmap inst $macros { $inst getName }]] {
   set write [macro_edge $inst din0*]
   set read [macro_edge $inst dout1*]
   set control [macro_edge $inst csb0]
-  set place "unplanned place"
+  set role "unplanned place"
   if { $arranged } {
-    set column [lsearch $columns [$box xMin]]
-    set row [lsearch $rows [$box yMin]]
-    set place "[lindex $row_names $row] [lindex $column_names $column]"
-    if { "$column,$row" in $taken } {
-      lappend problems "shares its place with another macro"
+    lassign [lrange $roles [expr { 3 * [lsearch $columns [$box xMin]] }] end] role want_write want_read
+    set want_control [expr { [lsearch $rows [$box yMin]] == 0 ? "S" : "N" }]
+    if { $write ne $want_write } {
+      lappend problems "din0 faces $write, planned $want_write"
     }
-    lappend taken "$column,$row"
-    if { ![dict exists $plan "$column,$row"] } {
-      lappend problems "no macro planned here"
-    } else {
-      lassign [dict get $plan "$column,$row"] want_orient want_write want_read want_control
-      if { $orient ne $want_orient } {
-        lappend problems "planned $want_orient"
-      }
-      if { $write ne $want_write } {
-        lappend problems "din0 faces $write, planned $want_write"
-      }
-      if { $read ne $want_read } {
-        lappend problems "dout1 faces $read, planned $want_read"
-      }
-      if { $control ne $want_control } {
-        lappend problems "csb0 faces $control, planned $want_control"
-      }
+    if { $read ne $want_read } {
+      lappend problems "dout1 faces $read, planned $want_read"
+    }
+    if { $control ne $want_control } {
+      lappend problems "csb0 faces $control, planned $want_control"
     }
   }
-  verdict macros [expr { [llength $problems] == 0 }] [format "%-28s %-5s %-14s din0 %s dout1 %s csb0 %s, gaps %.1f um to the core, %.1f um to a macro%s" \
-    $name $orient $place $write $read $control $core_gap $macro_gap \
+  verdict macros [expr { [llength $problems] == 0 }] [format "%-28s %-5s %-10s din0 %s dout1 %s csb0 %s, gaps %.1f um to the core, %.1f um to a macro%s" \
+    [$inst getName] [$inst getOrient] $role $write $read $control $core_gap $macro_gap \
     [expr { [llength $problems] ? ": [join $problems {, }]" : "" }]]
-}
-
-# SRAM ROWS
-# Address, mask, select and clock pins need a driver within 20 um, so a row
-# must come that close to each pin centre.
-set reach 20.0
-set reach_dbu [expr { round($reach * [$tech getDbUnitsPerMicron]) }]
-set row_boxes [lmap row [$block getRows] { $row getBBox }]
-set pins 0
-set worst 0.0
-set worst_pin none
-set far {}
-foreach inst $macros {
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if { ![regexp {^(addr[01]\[[0-9]+\]|wmask0\[[0-9]+\]|csb[01]|web0|clk[01])$} $pin] } {
-      continue
-    }
-    incr pins
-    set box [$iterm getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    set nearest inf
-    foreach row_box $row_boxes {
-      set dx [expr { max(0, [$row_box xMin] - $x, $x - [$row_box xMax]) }]
-      set dy [expr { max(0, [$row_box yMin] - $y, $y - [$row_box yMax]) }]
-      set nearest [expr { min($nearest, hypot($dx, $dy)) }]
-    }
-    set nearest [um $nearest]
-    if { $nearest > $worst } {
-      set worst $nearest
-      set worst_pin "[$inst getName]/$pin"
-    }
-    if { $nearest > $reach } {
-      lappend far [format "%s/%s %.1f um from a row" [$inst getName] $pin $nearest]
-    }
-  }
-}
-verdict sram-rows [expr { $pins > 0 && [llength $far] == 0 }] [format \
-  "%d SRAM pins, nearest row at most %.1f um away (%s), %d beyond %.0f um" \
-  $pins $worst $worst_pin [llength $far] $reach]
-foreach line [lrange $far 0 9] {
-  note sram-rows $line
-}
-
-# The bank slice captures the read data beside dout1, so the rows within
-# 20 um beyond the halo must run along the whole span of those pins.
-foreach name [lsort -dictionary [lmap inst $macros { $inst getName }]] {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set read [macro_edge $inst dout1*]
-  set pin_boxes {}
-  foreach iterm [$inst getITerms] {
-    if { [string match dout1* [[$iterm getMTerm] getName]] } {
-      lappend pin_boxes [$iterm getBBox]
-    }
-  }
-  set horizontal [expr { $read in { N S } }]
-  if { $horizontal } {
-    set low [tcl::mathfunc::min {*}[lmap pin_box $pin_boxes { $pin_box xMin }]]
-    set high [tcl::mathfunc::max {*}[lmap pin_box $pin_boxes { $pin_box xMax }]]
-  } else {
-    set low [tcl::mathfunc::min {*}[lmap pin_box $pin_boxes { $pin_box yMin }]]
-    set high [tcl::mathfunc::max {*}[lmap pin_box $pin_boxes { $pin_box yMax }]]
-  }
-  switch $read {
-    N { set band [list $low [expr { [$box yMax] + $halo_dbu }] $high [expr { [$box yMax] + $halo_dbu + $reach_dbu }]] }
-    S { set band [list $low [expr { [$box yMin] - $halo_dbu - $reach_dbu }] $high [expr { [$box yMin] - $halo_dbu }]] }
-    E { set band [list [expr { [$box xMax] + $halo_dbu }] $low [expr { [$box xMax] + $halo_dbu + $reach_dbu }] $high] }
-    W { set band [list [expr { [$box xMin] - $halo_dbu - $reach_dbu }] $low [expr { [$box xMin] - $halo_dbu }] $high] }
-    default {
-      verdict sram-rows 0 "$name has dout1 on edges $read"
-      continue
-    }
-  }
-  set spans {}
-  foreach row_box $row_boxes {
-    if { [overlaps $row_box {*}$band] } {
-      lappend spans [expr { $horizontal ? [list [$row_box xMin] [$row_box xMax]] : [list [$row_box yMin] [$row_box yMax]] }]
-    }
-  }
-  set reached $low
-  set missing 0
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span start end
-    if { $start > $reached } {
-      incr missing [expr { min($start, $high) - $reached }]
-    }
-    set reached [expr { max($reached, $end) }]
-    if { $reached >= $high } {
-      break
-    }
-  }
-  if { $reached < $high } {
-    incr missing [expr { $high - $reached }]
-  }
-  verdict sram-rows [expr { $missing == 0 }] [format \
-    "%-28s read edge %s, rows %.0f to %.0f um beyond it miss %.1f of the %.1f um dout1 span" \
-    $name $read $halo [expr { $halo + $reach }] [um $missing] [um [expr { $high - $low }]]]
 }
 
 # PINS

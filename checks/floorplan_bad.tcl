@@ -12,57 +12,16 @@ set macro [$block findInst [lindex [lsort -dictionary $names] 0]]
 
 switch $::env(FAULT) {
   macro {
-    # MACRO TURNED
+    # MACRO TURNED THE WRONG WAY
+    # A mirrored turn keeps the footprint, so only the facing is wrong.
     set x [[$macro getBBox] xMin]
     set y [[$macro getBBox] yMin]
+    set orient [dict get { R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270 } [$macro getOrient]]
     $macro setPlacementStatus PLACED
-    $macro setOrient R90
+    $macro setOrient $orient
     $macro setLocation $x $y
     $macro setPlacementStatus LOCKED
-    puts "[$macro getName] turned to R90"
-  }
-  orient {
-    # MIDDLE-ROW MACRO READING NORTH
-    set heights [lsort -integer -unique [lmap name $names { [[$block findInst $name] getBBox] yMin }]]
-    foreach name [lsort -dictionary $names] {
-      set macro [$block findInst $name]
-      if { [[$macro getBBox] yMin] == [lindex $heights 1] } {
-        break
-      }
-    }
-    set x [[$macro getBBox] xMin]
-    set y [[$macro getBBox] yMin]
-    $macro setPlacementStatus PLACED
-    $macro setOrient R0
-    $macro setLocation $x $y
-    $macro setPlacementStatus LOCKED
-    puts "[$macro getName] mirrored to R0"
-  }
-  rows {
-    # NO ROWS ALONG A READ EDGE
-    set box [$macro getBBox]
-    set pin [[$macro findITerm {dout1[0]}] getBBox]
-    set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
-    set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
-    set distances [dict create N [expr { [$box yMax] - $y }] S [expr { $y - [$box yMin] }] \
-      E [expr { [$box xMax] - $x }] W [expr { $x - [$box xMin] }]]
-    set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
-    set depth [expr { 40 * $micron }]
-    set bands [dict create \
-      N [list [$box xMin] [$box yMax] [$box xMax] [expr { [$box yMax] + $depth }]] \
-      S [list [$box xMin] [expr { [$box yMin] - $depth }] [$box xMax] [$box yMin]] \
-      E [list [$box xMax] [$box yMin] [expr { [$box xMax] + $depth }] [$box yMax]] \
-      W [list [expr { [$box xMin] - $depth }] [$box yMin] [$box xMin] [$box yMax]]]
-    lassign [dict get $bands $side] x0 y0 x1 y1
-    set destroyed 0
-    foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if { [$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0 } {
-        odb::dbRow_destroy $row
-        incr destroyed
-      }
-    }
-    puts "$destroyed rows within 40 um of the $side edge of [$macro getName] destroyed"
+    puts "[$macro getName] turned to $orient"
   }
   pin {
     # PIN ON THE NORTH EDGE

@@ -69,31 +69,28 @@ if { $scan_flops != $flops } {
 }
 
 # SRAM ORIENTATION
-# No macro is turned. The south row reads north and the middle row south,
-# into the channel beside the logic, and the north row writes south. The
-# west and east columns face their port 0 control to the die edge.
+# The write port (din0) of an inner column faces the spine, that of an outer
+# column faces the die edge, and both columns of a side face their read
+# ports (dout1) to each other.
+set centre [expr { ([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2 }]
 set columns [lsort -integer -unique [lmap inst $srams { [$inst getBBox] xMin }]]
-set rows [lsort -integer -unique [lmap inst $srams { [$inst getBBox] yMin }]]
-set plan {
-  0,0 { R0 S N W }  2,0 { MY S N E }
-  0,1 { MX N S W }  1,1 { MX N S W }  2,1 { R180 N S E }
-  0,2 { R0 S N W }  1,2 { R0 S N W }  2,2 { MY S N E }
-}
 foreach inst $srams {
-  set position [lsearch $columns [[$inst getBBox] xMin]],[lsearch $rows [[$inst getBBox] yMin]]
+  set x [[$inst getBBox] xMin]
+  set column [lsearch $columns $x]
+  set west [expr { $column < 2 }]
+  set inner [expr { $column == 1 || $column == 2 }]
   set write [edge_of $inst din0\[0\]]
   set read [edge_of $inst dout1\[0\]]
-  set control [edge_of $inst csb0]
+  set towards_spine [expr { $west ? "E" : "W" }]
+  set away [expr { $west ? "W" : "E" }]
+  set want_write [expr { $inner ? $towards_spine : $away }]
+  set want_read [expr { $inner ? $away : $towards_spine }]
   set verdict ok
-  if { ![dict exists $plan $position] } {
-    set verdict "FAIL (no macro planned at $position)"
-    incr failures
-  } elseif { [list [$inst getOrient] $write $read $control] ne [lrange [dict get $plan $position] 0 end] } {
-    set verdict "FAIL (planned [dict get $plan $position])"
+  if { $write ne $want_write || $read ne $want_read } {
+    set verdict FAIL
     incr failures
   }
-  puts [format "%-40s %-4s %-6s write %s read %s control %s %s" [$inst getName] $position [$inst getOrient] \
-    $write $read $control $verdict]
+  puts [format "%-40s %-6s write %s read %s %s" [$inst getName] [$inst getOrient] $write $read $verdict]
 }
 
 # SRAM SUPPLIES
