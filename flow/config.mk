@@ -72,12 +72,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC)
 export HOLD_SLACK_MARGIN = 0.05
 
-# REPAIR MARGINS
-# repair_design leaves a fifth of each slew and capacitance limit free, for
-# the routed wires and the diodes that come after it.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
-
 # The tree's non-default rules cost the crowded spine tracks, and global
 # routing drops them again one net per round of its overflow iterations.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -89,10 +83,12 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # ROUTING AND FINISH
 # Antennas are repaired after global routing with a ratio margin in
-# route.tcl, in place of the stock repair without one.
+# route.tcl, in place of the stock repair without one, and the design is
+# repaired there after the diodes, in place of the stock repair before them.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # The detailed router's last violations sit at the met4 pins on the side
 # edges of the turned SRAMs. With the layer adjustments of global_route.tcl
