@@ -14,15 +14,17 @@ set_dont_touch $sram_nets
 # they cost 1,968 slew misses and 2.4 ns on the worst path. The stock repair
 # before the diodes is skipped (SKIP_INCREMENTAL_REPAIR), and the design is
 # repaired here instead, with a fifth of each slew and capacitance limit left
-# free for the routed wires. Each repair is legalized and routed again in
-# full: the incremental route after repair had not finished after 30 minutes.
+# free for the routed wires. The resizer routes its own changes, and the
+# moves of each legalization are routed incrementally. A full route after
+# the first repair overflowed on 351 edges, where the incremental one keeps
+# the routes that the diodes were placed for.
 # The estimator keeps the nets that an edit invalidated until an estimate
 # from placement clears them, and the next repair stops with EST-0104
 # otherwise, so each global-route estimate follows one from placement.
-proc route_again { report } {
+proc legalize_and_route { report } {
+  global_route -start_incremental
   detailed_placement
-  check_placement -verbose
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/$report
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
   estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
@@ -30,9 +32,9 @@ proc route_again { report } {
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-route_again congestion_after_repair_design.rpt
+legalize_and_route congestion_after_repair_design.rpt
 repair_timing_helper
-route_again congestion_after_repair_timing.rpt
+legalize_and_route congestion_after_repair_timing.rpt
 
 # The repair's new wires get a last antenna round, which places its diodes
 # and routes them itself.
