@@ -230,3 +230,57 @@ interface note.
        delivered line, exactly ``L`` cycles after its trigger, and absent for
        dropped and early lines.
      - every run (checked at each edge), ``overrun`` run for dropped lines
+
+Review of the floorplan change
+------------------------------
+
+After the first full pass the plan's floorplan was changed to unturned
+SRAMs, and one reviewer read the change against the requirements. The
+cases below were worked through it. The last column says which run or
+check covers each one and what it gave. The change did not route globally
+(run record *Unturned SRAM floorplan of the base outline*), so the flow
+still builds the turned arrangement and the first two fixes stand open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Turned, the SRAM's met4 data pins and met3 address pins point across
+       their own layer's direction. The routed base kept 808 router
+       violations after 11 passes, all but eight within 3 um of such pins,
+       and moving the macros onto met3 tracks left 570 after 7 passes.
+     - serious
+     - No macro is turned: a 3 x 3 grid with the logic in the south-centre
+       position and read edges facing channels with rows.
+     - global route of the unturned grid, run: it overflowed on 23,295 to
+       38,320 edges in four versions, so the detailed-route trial of the
+       macro pins was not reached; open
+   * - F1
+     - The crossbar's multiplexers and the scan flops of the line, beat and
+       select registers take about 0.195 mm2 before buffering, 69% of one
+       macro position at placement and about 80% after the tree.
+     - serious
+     - A logic region sized from the unit areas to at most 60% local
+       density, with the column channels beside it, or the crossbar split by
+       group beside each bank's write edge.
+     - placement density and congestion maps of the unturned grid, run: the
+       crossbar spread into the column channels and overflowed them; the
+       per-group split is not built; open
+   * - F2
+     - One inverter near an address pin gives 0.045 to 0.049 ns at ss
+       behind a buf_8, over the kit's 0.04 ns, and eleven address and
+       control pins sit on the long edges in met4.
+     - serious
+     - Two strong cells at each address pin, within 20 um, with rows facing
+       all three edges that carry such pins. A clkinv_16 feeding a clkinv_16
+       keeps the address's polarity and gives 0.034 ns into 12 fF at ss,
+       against 0.038 ns for a buf_16 into an inv_16.
+     - the SRAM pin report (``make sram-pins``) at every corner and
+       sign-off's electrical check, run on the release build (see the
+       release record)

@@ -371,6 +371,28 @@ Power grid
 ``report_floorplan.tcl`` checks that each supply pin of each SRAM has vias to
 met5. Each has two (one array on each bar).
 
+Sign-off feeds the grid where a chip's ring would: at both ends of every met5
+strap, 1 um inside the core's west and east edges. ``make power-sources``
+reads the straps from the floorplan database and writes these points to
+``signoff/zokor_bss.sources.toml``, which the sign-off configuration
+includes. The first full pass fed every strap along its whole length, which
+no chip does, so its drop figure was too low.
+
+Unturned arrangement
+--------------------
+
+Turned, every signal pin of the SRAM points across its layer's direction,
+and the first full pass left 800 of its 808 router violations within 3 um
+of such pins. We tried the macros unturned, in three columns and three rows
+with the south-centre position kept for the logic (run record *Unturned
+SRAM floorplan of the base outline*). That arrangement leaves about 0.7
+mm2 of rows near the logic, and the crossbar's trees spread from there into
+the column channels, which are also the only way north for six banks' write
+words and read addresses. Global routing overflowed on 23,295 to 38,320
+edges in the four versions tried, so the build keeps the turned
+arrangement. The next attempt is to split the crossbar by group beside each
+bank's write edge, or to fence its cone into the logic region.
+
 Narrow outline
 --------------
 

@@ -11,7 +11,8 @@ crossbar reach* (synthesis count), *Placement and global route of both
 outlines* (placement), *Clock tree of the base outline* (clock tree) and
 *Global and detailed routing of the base outline* (routing),
 *Read-channel rows and global routing of the base outline* (read channel)
-and *Release build and full sign-off of the base outline* (release). Rows
+*Release build and full sign-off of the base outline* (release) and
+*Unturned SRAM floorplan of the base outline* (unturned). Rows
 of the release record after global routing give sign-off's figures from the
 routed database, with its own extraction.
 Rows after the tree use propagated clocks.
@@ -197,5 +198,50 @@ Rows after the tree use propagated clocks.
      - 0.0
      - met
      - 0
+     -
+     -
+   * - unturned A, rows along every macro edge (unturned)
+     - scratch
+     - tree, stock tree
+     - -1.544
+     - -18.78
+     - -0.136
+     - 23,295
+     -
+     -
+   * - unturned B, rows at pin groups and in the column channels (unturned)
+     - scratch
+     - global route trial
+     - -1.431 (placed)
+     - -8.13
+     - +0.164
+     - 28,498
+     -
+     -
+   * - unturned C, upper channels soft-blocked (unturned)
+     - scratch
+     - tree, branches balanced
+     - -0.054
+     - -0.21
+     - -0.010
+     - 27,068
+     -
+     -
+   * - unturned D, column channels soft-blocked, density 0.70 (unturned)
+     - scratch
+     - global route trial
+     -
+     -
+     -
+     - 38,320
+     -
+     -
+   * - unturned E, crossbar fence (unturned)
+     - 8c779e9
+     - placement, stopped (GPL-0302, density -0.31)
+     -
+     -
+     -
+     -
      -
      -
