@@ -10,13 +10,3 @@ source [file join [file dirname [info script]] padding.tcl]
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3-met4 0.1
-
-# REPAIR MARGINS
-# The stock repair of this stage runs before the antenna diodes, which then
-# load its nets. In the first full pass they left 1,968 slew and 117
-# capacitance misses at ss. The repair leaves half of each slew limit and a
-# third of each capacitance limit free for them. A repair after the diodes
-# was tried instead: its incremental route had not finished after 15 minutes,
-# and a full route after it overflowed on 351 edges.
-set ::env(SLEW_MARGIN) 50
-set ::env(CAP_MARGIN) 30
