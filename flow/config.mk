@@ -83,12 +83,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # ROUTING AND FINISH
 # Antennas are repaired after global routing with a ratio margin in
-# route.tcl, in place of the stock repair without one. The design is
-# repaired there too, in place of the stock repair.
+# route.tcl, in place of the stock repair without one.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR = 1
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # The detailed router's last violations sit at the met4 pins on the side
 # edges of the turned SRAMs. With the layer adjustments of global_route.tcl

@@ -1,31 +1,3 @@
-# REPAIR
-# The stock repair of this stage is skipped (SKIP_INCREMENTAL_REPAIR): with
-# the slew and capacitance margins below, its incremental route after
-# legalization had not finished after 10 minutes, against 16 s in the first
-# full pass. Each repair here is legalized and routed again in full instead.
-# The estimator keeps the nets that an edit invalidated until an estimate
-# from placement clears them, and the next repair stops with EST-0104
-# otherwise, so each global-route estimate follows one from placement.
-proc legalize_and_route { report } {
-  detailed_placement
-  check_placement -verbose
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/$report
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-}
-
-# The antenna diodes come after this repair and load its nets. In the first
-# full pass they left 1,968 slew and 117 capacitance misses at ss, so the
-# repair leaves half of each slew limit and a third of each capacitance limit
-# free for them. A repair after the diodes stalled in its incremental route,
-# and a full route after it overflowed on 351 edges.
-estimate_parasitics -placement
-estimate_parasitics -global_routing
-repair_design -slew_margin 50 -cap_margin 30 -verbose
-legalize_and_route congestion_after_repair_design.rpt
-repair_timing_helper
-legalize_and_route congestion_after_repair_timing.rpt
-
 # ANTENNAS
 # The SRAM input pins carry antenna gate area only in the run-time LEF, and a
 # single diode per pin was not enough there, hence the ratio margin. The
@@ -36,6 +8,13 @@ unset_dont_touch $sram_nets
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 set_dont_touch $sram_nets
+
+# The diodes invalidate the parasitics of their nets, and the estimator
+# keeps them listed until an estimate from placement clears them, so that a
+# later repair would stop with EST-0104. A repair after the diodes is not
+# run here: its incremental route stalled for over 15 minutes, and a full
+# route after the repair overflowed (351 edges after the diodes, 379 before
+# them with slew and capacitance margins of 50% and 30%).
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
