@@ -39,6 +39,18 @@ Clock nets are routed on met3 and met4 without non-default rules. With the
 rules, global routing spent whole rounds of its overflow iterations taking
 them off again, one net at a time.
 
+The tree builder also balances each gated branch against the free tree from
+its own estimates, and the result can be far off. On a trial placement the
+branch means at ss lay from 1.7 ns before the free tree's mean to 0.6 ns
+after it, and setup between the free ``warp.rate_carry`` registers and the
+gated ``warp.rate`` registers failed by 1.54 ns. ``cts_repair.tcl`` therefore
+measures each branch's mean arrival (the flops behind each ``GCLK``) against
+the mean of the free registers, and puts a delay buffer between the tree and
+the gate of every branch that is more than 0.15 ns early
+(``clkdlybuf4s25_2`` for gaps over 0.5 ns, ``clkbuf_2`` below), one a round,
+until none is. Late branches are left as they are. On the base design this
+took four rounds and 32 buffers.
+
 After the tree, ``cts_repair.tcl`` sets ``::clock_tree_built``, reads the
 functional constraints again so that the port delays follow the tree, and
 repairs setup and hold (with a hold margin of 0.05 ns) before legalizing.
@@ -60,23 +72,24 @@ SRAM address pins
 The kit's Liberty limits the slew at ``addr0``, ``addr1`` and ``wmask0`` to
 0.04 ns, the edge of the range its tables are characterized over. The flow
 reads a copy without that limit, and the functional constraints set a
-design limit of 1.5 ns on every net. ``sram_drivers.tcl`` drives each
-address pin through an inverter pair (``inv_12`` then ``inv_16``) placed at
-the row site nearest to the pin, and holds the nets between them and the
-pin dont_touch until antenna repair. ``wmask0`` is tied by ``conb_1`` cells
-and needs nothing.
+design limit of 1.5 ns on every net. ``sram_drivers.tcl`` gives each SRAM
+input a cell of its own at the row site nearest to the pin:
 
-Only 32 of the 144 address pins have a row within 30 um. The write-control
-ends of the macros (``addr0[8:2]``) lie in the row-free south and north
-channels, the outer macros' write edges in the edge channels, and most of
-``addr1`` along the read edges away from the read-channel rows. At the slow
-corner the pair reaches 0.045 ns at best, so no placed driver meets the
-kit's 0.04 ns. The pins are therefore held to a design limit of 0.2 ns, and
-``report_sram_pins.tcl`` reports each pin against both limits at ss, tt and
-ff (``make sram-pins``). The macro's tables end at 0.04 ns of input slew, so
-its setup and hold times at these pins are extrapolated, which stays an open
-item (``signoff/pending``). The sign-off configuration lists the
-address pins under its macro-pin entry with that reason.
+- each address and untied mask pin a ``clkinv_16`` fed by a second
+  ``clkinv_16``, which keeps the polarity and gives 0.034 ns into 12 fF at ss
+  (a ``buf_16`` into an ``inv_16`` gives 0.038 ns and inverts);
+- each tied mask pin a ``conb_1``;
+- each chip select and write enable a ``buf_6``.
+
+The nets between these cells and the pins are held dont_touch, except
+during antenna repair. ``report_sram_pins.tcl`` (``make sram-pins``) reports
+every address, mask and control pin at ss, tt and ff, with its driver's
+distance, and fails a pin over the kit's slew limit or with its driver more
+than 20 um away. In the turned arrangement most pins face row-free channels
+and their drivers stand up to 445 um away, so the pins stay under the
+sign-off configuration's macro-pin entry with that reason. The macro's
+tables end at 0.04 ns of input slew, so its setup and hold times at these
+pins are extrapolated.
 
 Global routing
 --------------
@@ -102,8 +115,15 @@ again with the same adjustments). The macros show as full, since they leave
 no tracks on met1 to met4.
 
 Antennas are repaired after global routing with a ratio margin of 30
-(``route.tcl``), in five rounds of jumpers and diodes; on the base design
-they inserted 8,344 diodes and left 19 nets over the margin. The stock repair
+(``route.tcl``), in five rounds of jumpers and diodes, after the stock
+repair of the stage; on the base design they inserted 7,969 diodes and left
+15 nets over the margin. The diodes then load nets that no repair sees
+again. Repairing after them was tried in four orders, and each either
+overflowed a full global route or stalled in the incremental one (record
+*Second release build of the base outline*). The two estimates that follow
+the diodes, from placement and then from global routing, clear the
+estimator's list of invalidated nets, without which the next repair stops
+with EST-0104. The stock repair
 after detailed routing is skipped, since each of its rounds runs the
 detailed router again over the regions at the SRAM pins where it is stuck.
 
@@ -132,7 +152,7 @@ Running the flow
        SRAM clock pin against the flop mean
    * - ``make sram-pins``
      - slew at every SRAM address and write mask pin at ss, tt and ff
-       against the kit's limit and the design limit of 0.2 ns
+       against the kit's limit, and each SRAM input's driver distance
    * - ``make layout-image``
      - ``doc/images/routed_base.png`` from the final database
    * - ``make route-image``

@@ -26,7 +26,7 @@ lef = "build/flow/macro/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 # SRAM ADDRESS PINS
 [[timing.macro_pin]]
 name = ["*.ram.memory/addr0*", "*.ram.memory/addr1*"]
-reason = "the kit limits the SRAM address pins to 0.04 ns, the edge of the range its view is characterized over; at ss an inverter pair placed at the nearest row gave 0.045 ns at best and 0.17 ns where the nearest row is 435 um away, so these pins are held to the SDC's design limit and the project's own report holds them to 0.2 ns"
+reason = "the kit limits the SRAM address pins to 0.04 ns, the edge of the range its view is characterized over; a clkinv_16 pair gives 0.034 ns into 12 fF at ss, but in the turned arrangement most address pins face row-free channels and their drivers stand up to 445 um away, so these pins are held to the SDC design limit here and the project's SRAM pin report holds them to the kit's limit and lists the misses"
 
 # REGISTER CROSSING
 # Registers go by the output nets that synthesis keeps. port.ack_sync.d is the core's acknowledge level
