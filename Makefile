@@ -145,7 +145,7 @@ include checks/checks.mk
 endif
 
 signoff: gds power-sources
-	signoff run signoff/zokor_bss.toml -j $(THREADS); echo $$? > $(WORK_HOME)/signoff.status
+	signoff run signoff/zokor_bss.toml -j $(THREADS) --record; echo $$? > $(WORK_HOME)/signoff.status
 	status=0; \
 	for target in checks-final check-floorplan sram-pins clocks; do \
 		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \

@@ -11,13 +11,15 @@ proc pin_driver { iterm } {
 }
 
 # Puts a new cell at the row site nearest to an SRAM pin, between the pin and
-# its old net, and returns the cell and its distance in um.
+# its old net, and returns the cell, its output net and its distance in um.
+# The output net is not named as the cell, since Verilog readers refuse a net
+# and an instance of one name.
 proc drive_pin { iterm master name input output } {
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [place_cell $master $name {*}[center [$iterm getBBox]]] cell distance
   set net [$iterm getNet]
-  set pin_net [odb::dbNet_create $block $name]
+  set pin_net [odb::dbNet_create $block ${name}_out]
   $iterm disconnect
   [$cell findITerm $input] connect $net
   [$cell findITerm $output] connect $pin_net
@@ -54,13 +56,13 @@ foreach inst [$block getInsts] {
       set name sram_tie_$ties
       lassign [center [$iterm getBBox]] x y
       lassign [place_cell sky130_fd_sc_hd__conb_1 $name $x $y] tie distance
-      set tie_net [odb::dbNet_create $block $name]
+      set tie_net [odb::dbNet_create $block ${name}_out]
       $iterm disconnect
       [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
       $iterm connect $tie_net
       lappend old_ties [$driver getInst]
       lappend distances [expr { $distance / double($units) }]
-      lappend held_nets $name
+      lappend held_nets ${name}_out
       incr ties
     } elseif { [regexp {^(addr0|addr1|wmask0)\[} $pin] } {
       set name sram_address_$pairs
