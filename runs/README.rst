@@ -11,8 +11,9 @@ crossbar reach* (synthesis count), *Placement and global route of both
 outlines* (placement), *Clock tree of the base outline* (clock tree) and
 *Global and detailed routing of the base outline* (routing),
 *Read-channel rows and global routing of the base outline* (read channel)
-*Release build and full sign-off of the base outline* (release) and
-*Unturned SRAM floorplan of the base outline* (unturned). Rows
+*Release build and full sign-off of the base outline* (release),
+*Unturned SRAM floorplan of the base outline* (unturned) and *Second
+release build of the base outline* (second release). Rows
 of the release record after global routing give sign-off's figures from the
 routed database, with its own extraction.
 Rows after the tree use propagated clocks.
@@ -245,3 +246,30 @@ Rows after the tree use propagated clocks.
      -
      -
      -
+   * - second release, repair after the diodes with full reroutes (second release)
+     - 3aab195
+     - global route, GRT-0116 after the first repair
+     -
+     -
+     -
+     - 351
+     -
+     -
+   * - second release, repair with margins before the diodes (second release)
+     - 2a8fb05
+     - global route, GRT-0116 after the repair
+     -
+     -
+     -
+     - 379
+     -
+     -
+   * - second release (second release)
+     - 1eda7fd
+     - GDS and full sign-off
+     - -0.911
+     - -11.66
+     - +0.017
+     - 0
+     - 792 router, 449 deck
+     - 510,911
