@@ -199,6 +199,17 @@ address, mask and control pins have their driver more than 20 um away
 (farthest 447.6 um), because the turned macros' pins face row-free
 channels.
 
+A sizing trial on the final database, in a scratch session that read
+``6_final.odb`` and its SPEF and wrote nothing back, took each driver of a
+net over its slew or capacitance limit at ss (142 drivers) to the next
+stronger size of its own function where one exists (126 cells). With the
+wires unchanged, the flow's timer then counted 344 slew and 22 capacitance
+misses at ss, against 1,495 and 109 before, and the worst slew fell from
+4.06 to 2.50 ns. Setup did not move (-0.673 ns in the flow's timer, -0.911
+ns in sign-off's). So sizing in place clears most of the diode-loaded nets,
+and an ECO stage that sizes, legalizes with the other cells locked and
+reroutes only the touched nets is the next step for the electrical class.
+
 Not done in this run: the ECO stage, the narrow outline, and the congestion
 map at global route (``doc/images/congestion_routed_base.png`` is still the
 first pass's).
