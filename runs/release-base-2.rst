@@ -210,6 +210,7 @@ ns in sign-off's). So sizing in place clears most of the diode-loaded nets,
 and an ECO stage that sizes, legalizes with the other cells locked and
 reroutes only the touched nets is the next step for the electrical class.
 
-Not done in this run: the ECO stage, the narrow outline, and the congestion
-map at global route (``doc/images/congestion_routed_base.png`` is still the
-first pass's).
+``doc/images/congestion_routed_base.png`` is the congestion map of this
+build at global route (``make route-image``).
+
+Not done in this run: the ECO stage and the narrow outline.

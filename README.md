@@ -13,7 +13,7 @@ eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 The picture shows the routed base outline (`make layout-image`, fill cells
 hidden): two rows of four turned SRAMs, two columns on each side of the logic
 spine, with the stream pins under the spine on the south edge. The
-congestion map at global route of the first full pass is
+congestion map at global route of the same build is
 `doc/images/congestion_routed_base.png`. The unturned 3 x 3 arrangement that
 was tried in place of the turned one is shown placed and globally routed in
 `doc/images/unturned_placement.png` and `doc/images/unturned_congestion.png`.
