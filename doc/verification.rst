@@ -225,8 +225,10 @@ and SRAM models, run on the netlists (``checks/``, ``make checks-ci`` and
   final netlist and compared at ``scan_out``. The bad input is the final
   netlist with chain 3 cut, and the check then fails on chain 3.
 
-On the final netlist of the release run (record *Release build and full
-sign-off of the base outline*) the four-state simulation judged 508
-``core_clk`` and 169 ``reg_clk`` cycles with every control output known, and
-the scan-shift simulation found 0 of 256 bits wrong on each chain (948, 948,
-948, 947, 947, 947, 947 and 83 flops).
+On the final netlist of the second release run (record *Second release
+build of the base outline*), as on that of the first, the four-state
+simulation judged 508 ``core_clk`` and 169 ``reg_clk`` cycles with every
+control output known, and the scan-shift simulation found 0 of 256 bits
+wrong on each chain (948, 948, 948, 947, 947, 947, 947 and 83 flops). The
+scan-shift check failed on its bad input in that run, and the four-state
+check on its own in the CI run of the same commit.
