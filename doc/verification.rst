@@ -231,4 +231,4 @@ simulation judged 508 ``core_clk`` and 169 ``reg_clk`` cycles with every
 control output known, and the scan-shift simulation found 0 of 256 bits
 wrong on each chain (948, 948, 948, 947, 947, 947, 947 and 83 flops). The
 scan-shift check failed on its bad input in that run, and the four-state
-check on its own in the CI run of the same commit.
+check on its own in CI (clean checkout of commit b2b5a5e).
