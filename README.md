@@ -24,7 +24,10 @@ was tried in place of the turned one is shown placed and globally routed in
 `make signoff`, and the whole sign-off has run on it in both modes and at
 all three corners (run started at commit 3aab195, global-route stage and
 everything after it from commit 1eda7fd, run record *Second release build
-of the base outline*). Its verdict is `SIGNOFF OPEN`: 22 checks pass, and
+of the base outline*). Before sign-off the SRAM pin driver nets of that
+build, which shared their cells' names, were renamed by a one-off script as
+commit b2b5a5e names them, and the finish stage ran again; the record gives
+the script. Its verdict is `SIGNOFF OPEN`: 22 checks pass, and
 routing, antenna, drc, lvs, slack, clocks and electrical are open, each with
 its figure in `signoff/pending`.
 
