@@ -27,7 +27,7 @@ everything after it from commit 1eda7fd, run record *Second release build
 of the base outline*). Before sign-off the SRAM pin driver nets of that
 build, which shared their cells' names, were renamed by a one-off script as
 commit b2b5a5e names them, and the finish stage ran again; the record gives
-the script. Its verdict is `SIGNOFF OPEN`: 22 checks pass, and
+the script. The verdict is `SIGNOFF OPEN`: 22 checks pass, and
 routing, antenna, drc, lvs, slack, clocks and electrical are open, each with
 its figure in `signoff/pending`.
 
