@@ -139,6 +139,40 @@ route-image:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_congestion.tcl RUN_LOG_NAME_STEM=route_congestion \
 		IMAGE_DIR=$(CURDIR)/doc/images
 
+# HAND-OFF VIEWS
+.PHONY: views
+VIEWS = $(abspath $(BUILD))/views/$(REVISION)
+VIEWS_WORK = $(WORK_HOME)/objects/sky130hd/zokor_bss/$(REVISION)/views
+VIEWS_LOGS = $(WORK_HOME)/logs/sky130hd/zokor_bss/$(REVISION)
+VIEWS_ENV = ODB_FILE=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) SRAM_LIBERTY=$(MACRO_VIEWS)/$(SRAM).lib
+cell_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
+
+# The platform's RCX rules hold a single process corner. The kit's OpenRCX
+# rules come at min, nom and max, so each corner is extracted with its own.
+rcx_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
+
+# Parasitics and timing model at one corner. The models read the functional
+# SDC as the flow does, with scan_en free so that the scan ports keep their
+# arcs, and without set_driving_cell, whose delay would otherwise be folded
+# into the clock insertion and every input arc.
+views_corner = $(VIEWS_ENV) CORNER=$(1) CELL_LIBERTY=$(call cell_liberty,$(1)) RCX_RULES=$(call rcx_rules,$(2)) \
+	MODEL_SDC=$(VIEWS_WORK)/func_model.sdc $(OPENROAD) flow/views_corner.tcl > $(VIEWS_LOGS)/views_$(1).log \
+	|| { tail -20 $(VIEWS_LOGS)/views_$(1).log; exit 1; }
+
+views: macro-views
+	test -f $(RESULTS)/6_final.odb || $(MAKE) gds
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/zokor_bss.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	$(VIEWS_ENV) $(OPENROAD) flow/views.tcl > $(VIEWS_LOGS)/views.log || { tail -20 $(VIEWS_LOGS)/views.log; exit 1; }
+	sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_WORK)/func_model.sdc
+	$(call views_corner,ss_100C_1v60,max)
+	$(call views_corner,tt_025C_1v80,nom)
+	$(call views_corner,ff_n40C_1v95,min)
+	@echo "Note: the kit has only a typical Liberty view of the SRAM (TT, 1.8 V, 25 C), so the SRAM paths in the ss and ff models are estimates."
+	@echo "Views of $(REVISION) in $(VIEWS)"
+
 # A full build from the checkout, then sign-off and the project's own checks
 ifeq ($(filter checks/checks.mk,$(MAKEFILE_LIST)),)
 include checks/checks.mk
