@@ -159,6 +159,12 @@ views_corner = $(VIEWS_ENV) CORNER=$(1) CELL_LIBERTY=$(call cell_liberty,$(1)) R
 	MODEL_SDC=$(VIEWS_WORK)/func_model.sdc $(OPENROAD) flow/views_corner.tcl > $(VIEWS_LOGS)/views_$(1).log \
 	|| { tail -20 $(VIEWS_LOGS)/views_$(1).log; exit 1; }
 
+# SDC of one mode as sign-off reads it, written out with its reference pins
+views_mode = $(VIEWS_ENV) SIGNOFF_MODE=$(1) CELL_LIBERTY=$(call cell_liberty,tt_025C_1v80) \
+	SPEF_FILE=$(VIEWS)/zokor_bss_tt_025C_1v80.spef MODE_SDC=$(CURDIR)/constraints/$(1).sdc \
+	RESOLVED_SDC=$(VIEWS)/$(1)_resolved.sdc $(OPENROAD) flow/views_sdc.tcl > $(VIEWS_LOGS)/views_$(1)_sdc.log \
+	|| { tail -20 $(VIEWS_LOGS)/views_$(1)_sdc.log; exit 1; }
+
 views: macro-views
 	test -f $(RESULTS)/6_final.odb || $(MAKE) gds
 	rm -rf $(VIEWS) $(VIEWS_WORK)
@@ -170,6 +176,8 @@ views: macro-views
 	$(call views_corner,ss_100C_1v60,max)
 	$(call views_corner,tt_025C_1v80,nom)
 	$(call views_corner,ff_n40C_1v95,min)
+	$(call views_mode,func)
+	$(call views_mode,shift)
 	@echo "Note: the kit has only a typical Liberty view of the SRAM (TT, 1.8 V, 25 C), so the SRAM paths in the ss and ff models are estimates."
 	@echo "Views of $(REVISION) in $(VIEWS)"
 
