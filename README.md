@@ -113,6 +113,7 @@ through the SRAMs rest on the kit's typical-only view and are estimates.
 | `make clocks`, `make sram-pins` | insertion delay and skew of both clocks, and the SRAM pin slew and driver distance, at ss, tt and ff |
 | `make power-sources` | the IR feed points at the met5 strap ends, into `signoff/zokor_bss.sources.toml` |
 | `make layout-image`, `make route-image` | the routed picture and the congestion map at global route |
+| `make views` | the hand-off views of the final database in `build/views/REVISION/`: GDS, netlist with and without supplies, LEF abstract, Liberty model and SPEF at ss, tt and ff, and the SDC of both modes |
 | `make signoff` | the whole build, then `signoff run signoff/zokor_bss.toml --record` and the project's final checks (four-state and scan-shift simulation on the final netlist, floorplan check, SRAM pin and clock reports) |
 
 The test command is `make ci`. Required tools: `signoff` (the sign-off
