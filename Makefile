@@ -181,6 +181,14 @@ views: macro-views
 	@echo "Note: the kit has only a typical Liberty view of the SRAM (TT, 1.8 V, 25 C), so the SRAM paths in the ss and ff models are estimates."
 	@echo "Views of $(REVISION) in $(VIEWS)"
 
+# PIN TABLE
+# The outline and pin tables of the integration notes, from the final database
+.PHONY: pin-table
+PIN_TABLE = doc/pins_$(REVISION).inc
+pin-table:
+	test -f $(RESULTS)/6_final.odb || $(MAKE) gds
+	ODB_FILE=$(RESULTS)/6_final.odb $(OPENROAD) flow/pin_table.tcl > $(PIN_TABLE) || { cat $(PIN_TABLE); exit 1; }
+
 # A full build from the checkout, then sign-off and the project's own checks
 ifeq ($(filter checks/checks.mk,$(MAKEFILE_LIST)),)
 include checks/checks.mk
