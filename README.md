@@ -48,6 +48,7 @@ its figure in `signoff/pending`.
 | item | state | figures from |
 |---|---|---|
 | specification, interface, design review | done; floorplan-change review added | `doc/` |
+| integration notes | written for the base; narrow figures not yet measured | second release run |
 | RTL, reference model, testbench | done, `XBAR_REACH` 64 | commit 3cae777 (RTL) |
 | bench, coverage, mutants, gate-level simulation, equivalence | pass | second release run |
 | constraints for `func` and `shift` | sdc, constrained and exceptions pass | second release run |
@@ -114,6 +115,7 @@ through the SRAMs rest on the kit's typical-only view and are estimates.
 | `make power-sources` | the IR feed points at the met5 strap ends, into `signoff/zokor_bss.sources.toml` |
 | `make layout-image`, `make route-image` | the routed picture and the congestion map at global route |
 | `make views` | the hand-off views of the final database in `build/views/REVISION/`: GDS, netlist with and without supplies, LEF abstract, Liberty model and SPEF at ss, tt and ff, and the SDC of both modes |
+| `make pin-table` | the outline and pin tables of the integration notes from the final database, into `doc/pins_REVISION.inc` |
 | `make signoff` | the whole build, then `signoff run signoff/zokor_bss.toml --record` and the project's final checks (four-state and scan-shift simulation on the final netlist, floorplan check, SRAM pin and clock reports) |
 
 The test command is `make ci`. Required tools: `signoff` (the sign-off
@@ -132,5 +134,5 @@ sky130_sram_macros). `build/` holds every result and is not committed.
 | `flow/` | ORFS configuration and the floorplan, power grid and placement hooks |
 | `checks/` | the project's own checks (floorplan and scan targets, four-state and scan-shift simulations) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | specification, interface, floorplan, verification and design review |
+| `doc/` | specification, interface, floorplan, clock tree and routing, verification, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
