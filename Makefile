@@ -197,7 +197,7 @@ endif
 signoff: gds power-sources
 	signoff run signoff/zokor_bss.toml -j $(THREADS) --record; echo $$? > $(WORK_HOME)/signoff.status
 	status=0; \
-	for target in checks-final check-floorplan sram-pins clocks; do \
+	for target in checks-final check-floorplan sram-pins clocks views; do \
 		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	test $$status -eq 0 && exit $$(cat $(WORK_HOME)/signoff.status)

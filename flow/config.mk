@@ -100,3 +100,9 @@ export DETAILED_ROUTE_END_ITERATION = 11
 # are repaired after global routing (route.tcl), and what is left is
 # reported by check_antennas and sign-off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ECO
+# The last slew, capacitance and timing misses are repaired on the routed
+# database with parasitics extracted from its wires, and the block is routed
+# again (eco.tcl). It runs ahead of the fill cells, in the fill-cell step.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl

@@ -99,6 +99,92 @@ foreach inst [$block getInsts] {
   }
 }
 
+# LONG CLOCK NETS
+# The tree builder gives a small gated branch a few leaves, and where its
+# registers spread along a channel one clock net spans up to 700 um. Routed,
+# such nets reached 357 ps of slew at tt against the 150 ps limit. Each net
+# of a clock buffer whose sinks span more than net_span is cut into groups
+# of at most group_span, and each group gets a buffer of its own at the row
+# nearest its centre.
+set net_span [expr { 350 * $units }]
+set group_span [expr { 200 * $units }]
+
+proc span { pins } {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [center [$pin getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr { [lindex $xs end] - [lindex $xs 0] }] [expr { [lindex $ys end] - [lindex $ys 0] }]]
+}
+
+proc split_pins { pins limit } {
+  lassign [span $pins] width height
+  if { $width + $height <= $limit || [llength $pins] < 2 } {
+    return [list $pins]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set keyed {}
+  foreach pin $pins {
+    lappend keyed [list [lindex [center [$pin getBBox]] $axis] $pin]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_pins [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [split_pins [lrange $sorted $half end] $limit]]
+}
+
+set split_count 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driven 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driven [regexp {__clk(buf|inv)_} [[[$iterm getInst] getMaster] getName]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if { !$driven || [llength $sinks] < 2 } {
+    continue
+  }
+  lassign [span $sinks] width height
+  if { $width + $height <= $net_span } {
+    continue
+  }
+  set groups [split_pins $sinks $group_span]
+  foreach group $groups {
+    set x 0
+    set y 0
+    set load_pins {}
+    foreach iterm $group {
+      lassign [center [$iterm getBBox]] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      lappend load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    lassign [nearest_site [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]] site_x site_y
+    insert_buffer -net [$net getName] -load_pins $load_pins -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+      -location [list [expr { double($site_x) / $units }] [expr { double($site_y) / $units }]] \
+      -buffer_name clock_split_$split_count -net_name clock_split_$split_count
+    [[lindex $group 0] getNet] setSigType CLOCK
+    incr split_count
+  }
+  puts [format "%s spans %.0f um, cut into %d groups" [$net getName] \
+    [expr { ($width + $height) / double($units) }] [llength $groups]]
+}
+puts "long clock nets: $split_count buffers added"
+
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)

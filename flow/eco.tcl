@@ -1,0 +1,148 @@
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# PARASITICS FROM THE ROUTED WIRES
+# The kit's OpenRCX rules at max and min give the slow and fast corners. The
+# platform's technology LEF has no cut resistances, so they are taken from
+# the kit's own.
+set technology_lef [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+set layer ""
+foreach line [split [read $technology_lef] \n] {
+  regexp {^LAYER (\S+)} $line -> layer
+  if { [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms] && $layer in {mcon via via2 via3 via4} } {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+close $technology_lef
+
+proc extract_corners {} {
+  foreach { corner rules } { slow max fast min } {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+  }
+  foreach corner { slow fast } {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+  }
+}
+extract_corners
+
+proc eco_report { title } {
+  puts "ECO $title"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_$title.rpt
+}
+eco_report before
+
+# CELLS BEFORE THE ECO
+# Every cell that the repair leaves as it was is locked through legalization,
+# so that only new and resized cells move.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# The SRAM pin nets keep the drivers that sram_drivers.tcl placed. The clock
+# wires stay as routed, so no register or clock gate is resized or moved.
+# Long-wire buffering is left out: its buffers land over the SRAMs, and
+# legalization moved them up to 950 um.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] global_route.tcl]
+read_guides $::env(RESULTS_DIR)/route.guide
+global_route -start_incremental
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__*dlclkp*}]
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 5000
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+eco_report repaired
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "ECO [llength $changed] cells new or resized"
+
+set origin [dict create]
+foreach inst $changed {
+  dict set origin [$inst getName] [$inst getLocation]
+}
+source [file join [file dirname [info script]] padding.tcl]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# FAR MOVES
+# A buffer that repair put over an SRAM can only be legalized hundreds of
+# um away, where it does more harm than good. Such buffers are taken out
+# again.
+set far {}
+set kept {}
+foreach inst $changed {
+  lassign [dict get $origin [$inst getName]] x y
+  lassign [$inst getLocation] new_x new_y
+  set moved [expr { (abs($new_x - $x) + abs($new_y - $y)) / 1000.0 }]
+  set new_buffer [expr { ![dict exists $masters_before [$inst getName]] && [regexp {__(clk)?buf_} [[$inst getMaster] getName]] }]
+  if { $moved > 50 && $new_buffer } {
+    lappend far [$inst getName]
+  } else {
+    lappend kept $inst
+  }
+  if { $moved > 20 } {
+    puts [format "ECO %s %s moved %.1f um" [$inst getName] [[$inst getMaster] getName] $moved]
+  }
+}
+if { [llength $far] > 0 } {
+  remove_buffers {*}$far
+}
+set changed $kept
+puts "ECO [llength $far] buffers removed after far moves"
+check_placement -verbose
+
+# REROUTE THE TOUCHED NETS
+# The nets of every new or resized cell lose their wires, since their pins
+# changed or moved.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO [dict size $touched] nets rerouted"
+
+# The cell pins are on li1, below the lowest routing layer, so global routing
+# needs the detailed router's access points of the new and moved cells.
+pin_access
+global_route -end_incremental
+
+# Detailed routing runs over the whole block again, about as long as the
+# route stage itself, so antenna repair is not repeated here.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
+
+# PARASITICS AFTER THE ECO
+extract_corners
+eco_report after
