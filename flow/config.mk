@@ -85,6 +85,12 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Antennas are repaired after global routing with a ratio margin in
 # route.tcl, in place of the stock repair without one.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# The stock repair after global routing moved a buffer 302 um in legalization
+# and its incremental route stopped with GRT-0232, as the narrow outline's did
+# in the first pass. Slew, capacitance and timing are repaired once the block
+# is routed, on extracted parasitics and after the diodes (eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
