@@ -52,9 +52,6 @@ foreach inst [$block getInsts] {
 # legalization moved them up to 950 um.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source [file join [file dirname [info script]] global_route.tcl]
-read_guides $::env(RESULTS_DIR)/route.guide
-global_route -start_incremental
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__*dlclkp*}]
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 5000
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -132,10 +129,14 @@ dict for {name net} $touched {
 }
 puts "ECO [dict size $touched] nets rerouted"
 
-# The cell pins are on li1, below the lowest routing layer, so global routing
-# needs the detailed router's access points of the new and moved cells.
+# Detailed routing redoes the whole block, so the guides come from a full
+# global route with the layer adjustments of the route stage. An incremental
+# route kept the merged routes of the buffers taken out, which it then
+# rejected (GRT-0265). The cell pins are on li1, below the lowest routing
+# layer, so global routing needs the detailed router's access points first.
+source [file join [file dirname [info script]] global_route.tcl]
 pin_access
-global_route -end_incremental
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
 
 # Detailed routing runs over the whole block again, about as long as the
 # route stage itself, so antenna repair is not repeated here.
