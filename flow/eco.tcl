@@ -48,8 +48,8 @@ foreach inst [$block getInsts] {
 # REPAIR
 # The SRAM pin nets keep the drivers that sram_drivers.tcl placed. The clock
 # wires stay as routed, so no register or clock gate is resized or moved.
-# Long-wire buffering is left out: its buffers land over the SRAMs, and
-# legalization moved them up to 950 um.
+# The wire length limit keeps long-wire buffering out: its buffers landed
+# over the SRAMs, and legalization moved them up to 950 um.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__*dlclkp*}]
@@ -83,31 +83,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# FAR MOVES
-# A buffer that repair put over an SRAM can only be legalized hundreds of
-# um away, where it does more harm than good. Such buffers are taken out
-# again.
-set far {}
-set kept {}
+# Buffers that land over an SRAM are legalized far away, so the moves are
+# listed. Taking such buffers out again left merged global routes behind
+# (GRT-0265) and cells without access points (GRT-0029).
 foreach inst $changed {
   lassign [dict get $origin [$inst getName]] x y
   lassign [$inst getLocation] new_x new_y
   set moved [expr { (abs($new_x - $x) + abs($new_y - $y)) / 1000.0 }]
-  set new_buffer [expr { ![dict exists $masters_before [$inst getName]] && [regexp {__(clk)?buf_} [[$inst getMaster] getName]] }]
-  if { $moved > 50 && $new_buffer } {
-    lappend far [$inst getName]
-  } else {
-    lappend kept $inst
-  }
   if { $moved > 20 } {
     puts [format "ECO %s %s moved %.1f um" [$inst getName] [[$inst getMaster] getName] $moved]
   }
 }
-if { [llength $far] > 0 } {
-  remove_buffers {*}$far
-}
-set changed $kept
-puts "ECO [llength $far] buffers removed after far moves"
 check_placement -verbose
 
 # REROUTE THE TOUCHED NETS
