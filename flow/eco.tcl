@@ -48,12 +48,15 @@ foreach inst [$block getInsts] {
 # REPAIR
 # The SRAM pin nets keep the drivers that sram_drivers.tcl placed. The clock
 # wires stay as routed, so no register or clock gate is resized or moved.
-# The wire length limit keeps long-wire buffering out: its buffers landed
-# over the SRAMs, and legalization moved them up to 950 um.
+# Slew and capacitance are repaired by sizing alone. Its buffers landed over
+# the SRAMs, and legalization moved them up to 930 um.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__*dlclkp*}]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 5000
+set buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__clkbuf_*}]
+set_dont_use $buffers
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use $buffers
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 eco_report repaired
