@@ -48,15 +48,15 @@ foreach inst [$block getInsts] {
 # REPAIR
 # The SRAM pin nets keep the drivers that sram_drivers.tcl placed. The clock
 # wires stay as routed, so no register or clock gate is resized or moved.
-# Slew and capacitance are repaired by sizing alone. Its buffers landed over
-# the SRAMs, and legalization moved them up to 930 um.
+# The wire length limit keeps most long-wire buffering out, whose buffers
+# landed over the SRAMs and were legalized up to 950 um away.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] global_route.tcl]
+read_guides $::env(RESULTS_DIR)/route.guide
+global_route -start_incremental
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__*dlclkp*}]
-set buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__clkbuf_*}]
-set_dont_use $buffers
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use $buffers
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 5000
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 eco_report repaired
@@ -88,7 +88,7 @@ foreach inst $locked {
 
 # Buffers that land over an SRAM are legalized far away, so the moves are
 # listed. Taking such buffers out again left merged global routes behind
-# (GRT-0265) and cells without access points (GRT-0029).
+# (GRT-0265).
 foreach inst $changed {
   lassign [dict get $origin [$inst getName]] x y
   lassign [$inst getLocation] new_x new_y
@@ -118,14 +118,12 @@ dict for {name net} $touched {
 }
 puts "ECO [dict size $touched] nets rerouted"
 
-# Detailed routing redoes the whole block, so the guides come from a full
-# global route with the layer adjustments of the route stage. An incremental
-# route kept the merged routes of the buffers taken out, which it then
-# rejected (GRT-0265). The cell pins are on li1, below the lowest routing
-# layer, so global routing needs the detailed router's access points first.
-source [file join [file dirname [info script]] global_route.tcl]
+# The cell pins are on li1, below the lowest routing layer, so global routing
+# needs the detailed router's access points of the new and moved cells. A
+# full global route here stopped with GRT-0029 on cells that pin access
+# left without an access point, so only the touched nets are routed again.
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+global_route -end_incremental
 
 # Detailed routing runs over the whole block again, about as long as the
 # route stage itself, so antenna repair is not repeated here.
