@@ -56,6 +56,11 @@ source [file join [file dirname [info script]] global_route.tcl]
 read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__*dlclkp*}]
+
+# The platform's dont-use list is not loaded in this step. Without it the
+# resizer chose probe_p_8, whose output pin has no shape on a routing layer
+# (GRT-0029).
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 5000
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
@@ -119,9 +124,7 @@ dict for {name net} $touched {
 puts "ECO [dict size $touched] nets rerouted"
 
 # The cell pins are on li1, below the lowest routing layer, so global routing
-# needs the detailed router's access points of the new and moved cells. A
-# full global route here stopped with GRT-0029 on cells that pin access
-# left without an access point, so only the touched nets are routed again.
+# needs the detailed router's access points of the new and moved cells.
 pin_access
 global_route -end_incremental
 
