@@ -47,11 +47,15 @@ way and its fix:
      - the sequential cells are set dont_use instead, so registers keep
        their size and place and the clock wires stay as routed
    * - ``GRT-0029``, pin ``wire9143/X`` has no shapes on a routing layer
-     - new and moved cells had no access points
-     - ``pin_access`` before global routing
+     - the fill-cell step does not load the platform's dont-use list, so the
+       resizer chose ``probe_p_8``, whose output has no shape on a routing
+       layer (found only in the release build, on ``wire11357``)
+     - the platform's dont-use cells (``probe*``, ``lpflow_*``) set
+       dont_use in the ECO
    * - detailed routing stopped in ``GuideProcessor::genGuides`` (signal 6)
      - guides of nets at cells without access points
-     - the same ``pin_access``; the trial then ran into detailed routing
+     - ``pin_access`` before the incremental global route; the trial then
+       ran into detailed routing
 
 The detailed router does not keep the routed wires: its first pass met
 48,779 violations after 8.5 minutes on six threads, as many as in the route
