@@ -8,7 +8,8 @@ THREADS ?= 4
 
 WORK_HOME = $(abspath $(WORK))
 MACRO_VIEWS = $(WORK_HOME)/macro
-RESULTS = $(WORK_HOME)/results/sky130hd/zokor_bss/$(REVISION)
+FLOW_RESULTS = $(WORK_HOME)/results/sky130hd/zokor_bss
+RESULTS = $(FLOW_RESULTS)/$(REVISION)
 REPORTS = $(WORK_HOME)/reports/sky130hd/zokor_bss/$(REVISION)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -41,7 +42,7 @@ macro-views: $(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM).lib
 # FLOW STAGES
 ifeq ($(REVISION),narrow)
 synth: macro-views
-	test -f $(WORK_HOME)/results/sky130hd/zokor_bss/base/1_2_yosys.v || $(MAKE) synth REVISION=base
+	test -f $(FLOW_RESULTS)/base/1_2_yosys.v || $(MAKE) synth REVISION=base
 	$(ORFS) synth
 else
 synth: macro-views

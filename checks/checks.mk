@@ -1,5 +1,5 @@
 # INPUTS
-CHECKS_WORK ?= $(BUILD)/checks
+CHECKS_WORK ?= $(BUILD)/checks/$(REVISION)
 CHECKS_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
 PLACED_ODB ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)
@@ -7,10 +7,12 @@ XPROP_NETLIST ?= $(RESULTS)/1_2_yosys.v
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SRAM_MODEL = $(CHECKS_WORK)/sram_model.v
+BASE_PINS_ODB ?= $(FLOW_RESULTS)/base/2_floorplan.odb
+NARROW_PINS_ODB ?= $(FLOW_RESULTS)/narrow/2_floorplan.odb
 
 .PHONY: checks-ci checks-final
 .PHONY: check-floorplan check-floorplan-bad check-xprop check-xprop-netlist check-xprop-final check-xprop-bad
-.PHONY: check-scan-shift check-scan-shift-bad
+.PHONY: check-scan-shift check-scan-shift-bad check-narrow-pins check-narrow-pins-bad
 
 checks-ci: check-floorplan check-floorplan-bad check-xprop check-xprop-netlist check-xprop-bad
 
@@ -47,6 +49,23 @@ check-floorplan-bad-%:
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(CHECKS_WORK)/floorplan-bad/$*.odb \
 		checks/run.sh --expect $(FLOORPLAN_FAULT_$*) floorplan $(CHECKS_WORK)/floorplan-bad/$*.log 600 \
 		$(CHECKS_OPENROAD) checks/floorplan.tcl
+
+# NARROW OUTLINE PINS
+check-narrow-pins:
+	BASE_ODB=$(BASE_PINS_ODB) NARROW_ODB=$(NARROW_PINS_ODB) \
+		checks/run.sh narrow-pins $(BUILD)/checks/narrow-pins.log 300 $(CHECKS_OPENROAD) checks/pins_narrow.tcl
+
+check-narrow-pins-bad: check-narrow-pins-bad-south check-narrow-pins-bad-east
+
+check-narrow-pins-bad-%:
+	mkdir -p $(BUILD)/checks/narrow-pins-bad
+	rm -f $(BUILD)/checks/narrow-pins-bad/$*.odb
+	FAULT=$* NARROW_ODB=$(NARROW_PINS_ODB) BAD_ODB=$(BUILD)/checks/narrow-pins-bad/$*.odb \
+		$(CHECKS_OPENROAD) checks/pins_narrow_bad.tcl > $(BUILD)/checks/narrow-pins-bad/$*.generate.log 2>&1 \
+		|| { cat $(BUILD)/checks/narrow-pins-bad/$*.generate.log; exit 1; }
+	BASE_ODB=$(BASE_PINS_ODB) NARROW_ODB=$(BUILD)/checks/narrow-pins-bad/$*.odb \
+		checks/run.sh --expect $* narrow-pins $(BUILD)/checks/narrow-pins-bad/$*.log 300 \
+		$(CHECKS_OPENROAD) checks/pins_narrow.tcl
 
 # FOUR-STATE SIMULATION
 check-xprop: $(SRAM_MODEL)
