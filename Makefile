@@ -41,9 +41,17 @@ macro-views: $(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM).lib
 
 # FLOW STAGES
 ifeq ($(REVISION),narrow)
+# ORFS writes no canonical RTLIL when it copies a netlist, so each of its later
+# calls would copy the base netlist again and rebuild every stage after it.
+# An empty RTLIL file with the time of the copy stands in for it.
+CANONICAL_RTLIL = $(RESULTS)/1_1_yosys_canonicalize.rtlil
+
 synth: macro-views
 	test -f $(FLOW_RESULTS)/base/1_2_yosys.v || $(MAKE) synth REVISION=base
 	$(ORFS) synth
+	if [ ! -e $(CANONICAL_RTLIL) ] || [ $(RESULTS)/1_2_yosys.sdc -nt $(CANONICAL_RTLIL) ]; then \
+		touch -r $(RESULTS)/1_2_yosys.sdc $(CANONICAL_RTLIL) $(RESULTS)/1_2_yosys.v; \
+	fi
 else
 synth: macro-views
 	$(ORFS) synth
