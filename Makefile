@@ -108,7 +108,8 @@ clocks:
 
 # IR FEED
 # Sign-off feeds each rail at the ends of its met5 straps, from this file.
-SOURCES_FILE = signoff/zokor_bss$(if $(filter narrow,$(REVISION)),_narrow).sources.toml
+CONFIG_NAME = zokor_bss$(if $(filter narrow,$(REVISION)),_narrow)
+SOURCES_FILE = signoff/$(CONFIG_NAME).sources.toml
 .PHONY: power-sources
 power-sources:
 	test -f $(RESULTS)/2_floorplan.odb || $(MAKE) floorplan
@@ -116,7 +117,7 @@ power-sources:
 		$(OPENROAD) flow/power_sources.tcl
 
 # ROUTING AND FINISH
-.PHONY: route gds sram-pins layout-image route-image signoff
+.PHONY: route gds sram-pins layout-image route-image signoff signoff-revision
 route: cts
 	$(ORFS) route
 
@@ -148,27 +149,45 @@ route-image:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_congestion.tcl RUN_LOG_NAME_STEM=route_congestion \
 		IMAGE_DIR=$(CURDIR)/doc/images
 
-# A full build from the checkout, then sign-off and the project's own checks
 ifeq ($(filter checks/checks.mk,$(MAKEFILE_LIST)),)
 include checks/checks.mk
 endif
 
-signoff: gds power-sources
-	signoff run signoff/zokor_bss.toml -j $(THREADS) --record; echo $$? > $(WORK_HOME)/signoff.status
+# SIGN-OFF
+# One outline: a full build from the checkout, sign-off and the final checks
+SIGNOFF = signoff run signoff/$(CONFIG_NAME).toml -D build=$(BUILD) -j $(THREADS)
+
+signoff-revision: gds power-sources
+	$(SIGNOFF) --record; echo $$? > $(REPORTS)/signoff.status
 	status=0; \
 	for target in checks-final check-floorplan sram-pins clocks; do \
 		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
-	test $$status -eq 0 && exit $$(cat $(WORK_HOME)/signoff.status)
+	test $$status -eq 0 && exit $$(cat $(REPORTS)/signoff.status)
+
+# Both outlines, then the narrow outline's pins against the base's on the
+# final databases
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=narrow || status=1; \
+	$(MAKE) --no-print-directory check-narrow-pins check-narrow-pins-bad \
+		BASE_PINS_ODB=$(FLOW_RESULTS)/base/6_final.odb NARROW_PINS_ODB=$(FLOW_RESULTS)/narrow/6_final.odb || status=1; \
+	exit $$status
 
 # CI
-# The bench, coverage and mutants on the RTL, the flow through placement, the
-# early sign-off of the placed design and the project's own checks on it.
-.PHONY: ci
+# The bench, coverage and mutants on the RTL, then for each outline the flow
+# through placement, the early sign-off of the placed design and the
+# project's own checks on it.
+.PHONY: ci ci-place
 ci:
-	signoff run signoff/zokor_bss.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/zokor_bss.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) -j $(THREADS) \
 		--out $(BUILD)/signoff/ci-function
-	$(MAKE) place
-	signoff run signoff/zokor_bss.toml --early $(RESULTS)/3_place.odb -j $(THREADS) \
-		--out $(BUILD)/signoff/ci-early
+	$(MAKE) ci-place REVISION=base
 	$(MAKE) checks-ci
+	$(MAKE) ci-place REVISION=narrow
+	$(MAKE) check-floorplan check-narrow-pins check-narrow-pins-bad REVISION=narrow
+
+ci-place:
+	$(MAKE) place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/ci-early-$(REVISION)
