@@ -396,8 +396,9 @@ bank's write edge, or to fence its cone into the logic region.
 Narrow outline
 --------------
 
-The narrow outline removes 3% of the core width, 75.4 um, at the east edge,
-with the height unchanged. The south and west pins keep their coordinates and
+The narrow outline removes 3% of the base core width at the east edge, with
+the height unchanged. The die edge moves by 76.56 um and the core edge, which
+is snapped to the site grid, by 76.36 um. The south and west pins keep their coordinates and
 the east pins their heights.
 
 We could not take that width out of a base sized for 60% use.
@@ -415,6 +416,24 @@ base adds the 3% of width as a hard channel along the east edge. Macros,
 channels, rows and pins are the same in both, the placeable area is the same,
 and both start at the same utilization. The base's east edge channel is
 97.46 um, of which 76.36 um are reserved for the revision.
+
+``make check-narrow-pins`` reads the databases of both outlines and fails
+unless every south, west and north pin has the base's shapes exactly and
+every east pin keeps its layer, height and size with its outer edge on the
+new east edge. It also holds the die edges other than the east one in place.
+CI runs it on the floorplans and ``make signoff`` on the final databases.
+It is seen to fail on a copy of the narrow floorplan with ``stripe_tvalid``
+moved one met2 track east, and on one with ``pt_line_start`` moved one met3
+track north.
+
+The narrow outline is signed off with its own configuration, which shares
+the locked limits and the base's modes, macro, crossing and scan entries.
+Its frozen start is the base floorplan, the first database with the scan
+flops, and it keeps the ports, the logic and the edge and order of the pins.
+Note that the chains are stitched by location after global placement in each
+outline, so every flop's scan data input differs from that start, and the
+frozen logic item fails on them until the narrow outline keeps the base's
+chain order or the start moves past stitching.
 
 Arrangement choice
 ------------------
@@ -639,6 +658,8 @@ Running the flow
      - global route, and the placement density and congestion pictures
    * - ``REVISION=narrow``
      - the same targets on the narrow outline, from the base netlist
+   * - ``make check-narrow-pins``
+     - the narrow outline's pins against the base's
    * - ``make orfs-TARGET``
      - any other ORFS target with the project's settings
 

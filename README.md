@@ -107,13 +107,14 @@ through the SRAMs rest on the kit's typical-only view and are estimates.
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI: installs what is missing and runs `make ci` |
-| `make ci` | bench, coverage, mutants, flow through placement, early sign-off, floorplan and four-state checks |
+| `make ci` | bench, coverage, mutants, then for both outlines the flow through placement, early sign-off and floorplan check; four-state checks and the narrow outline's pin check |
 | `make synth`, `make floorplan`, `make place`, `make grt` | the flow stages of the base outline; add `REVISION=narrow` for the narrow one |
 | `make cts`, `make route`, `make gds` | clock tree, routing, and the final database, netlist, SPEF and GDS |
 | `make clocks`, `make sram-pins` | insertion delay and skew of both clocks, and the SRAM pin slew and driver distance, at ss, tt and ff |
-| `make power-sources` | the IR feed points at the met5 strap ends, into `signoff/zokor_bss.sources.toml` |
+| `make power-sources` | the IR feed points at the met5 strap ends, into `signoff/zokor_bss.sources.toml` (with `REVISION=narrow`, `signoff/zokor_bss_narrow.sources.toml`) |
 | `make layout-image`, `make route-image` | the routed picture and the congestion map at global route |
-| `make signoff` | the whole build, then `signoff run signoff/zokor_bss.toml --record` and the project's final checks (four-state and scan-shift simulation on the final netlist, floorplan check, SRAM pin and clock reports) |
+| `make signoff` | for each outline the whole build, then `signoff run` with `signoff/zokor_bss.toml` or `signoff/zokor_bss_narrow.toml` and `--record`, and the project's final checks (four-state and scan-shift simulation on the final netlist, floorplan check, SRAM pin and clock reports); then the narrow outline's pin check on both final databases |
+| `make check-narrow-pins` | the narrow outline's pins against the base's: south, west and north pins unchanged, east pins at their heights on the new edge |
 
 The test command is `make ci`. Required tools: `signoff` (the sign-off
 command of this machine, which judges every result), OpenROAD-flow-scripts in
@@ -130,6 +131,6 @@ sky130_sram_macros). `build/` holds every result and is not committed.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration and the floorplan, power grid and placement hooks |
 | `checks/` | the project's own checks (floorplan and scan targets, four-state and scan-shift simulations) |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of both outlines, their shared entries, locked limits and the list of open items |
 | `doc/` | specification, interface, floorplan, verification and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
