@@ -12,8 +12,9 @@ outlines* (placement), *Clock tree of the base outline* (clock tree) and
 *Global and detailed routing of the base outline* (routing),
 *Read-channel rows and global routing of the base outline* (read channel)
 *Release build and full sign-off of the base outline* (release),
-*Unturned SRAM floorplan of the base outline* (unturned) and *Second
-release build of the base outline* (second release). Rows
+*Unturned SRAM floorplan of the base outline* (unturned), *Second
+release build of the base outline* (second release) and *Narrow outline
+through the tree and global route* (narrow build). Rows
 of the release record after global routing give sign-off's figures from the
 routed database, with its own extraction.
 Rows after the tree use propagated clocks.
@@ -273,3 +274,12 @@ Rows after the tree use propagated clocks.
      - 0
      - 792 router, 449 deck
      - 510,911
+   * - narrow through the tree, own configuration (narrow build)
+     - cf64ad8
+     - global route, GRT-0232 after repair
+     - -0.002 (tree)
+     - -0.002 (tree)
+     - +0.041 (tree)
+     - 0 before repair, 91 gcells at the stop
+     -
+     -

@@ -43,7 +43,12 @@ its figure in `signoff/pending`.
   incremental route.
 - The tree now balances each clock-gate branch against the free tree. Port
   skew passes (0.432 ns), and clock slew at tt is still over its limit.
-- The narrow outline was not built in this round.
+- The narrow outline has its own sign-off configuration and is built by
+  `make signoff` after the base. It has been placed and taken through the
+  tree: its floorplan, pin and early sign-off checks pass, and setup is at
+  -0.002 ns. Its global route stops with GRT-0232 after the repair at that
+  stage, in the west read channel (run record *Narrow outline through the
+  tree and global route*), so it has not been routed or signed off.
 
 | item | state | figures from |
 |---|---|---|
@@ -59,7 +64,7 @@ its figure in `signoff/pending`.
 | detailed routing, GDS | GDS written; 792 router violations, 449 deck violations, 4 shorts, 184 antenna nets open | second release run |
 | ECO stage | not written | |
 | full sign-off, both modes and all corners | run, `SIGNOFF OPEN` | second release run; figures in `runs/signoff.csv` |
-| narrow outline | not built in this round | |
+| narrow outline | placed and through the tree; floorplan, pin and early sign-off checks pass; global route stops with GRT-0232 after repair; not routed | run record *Narrow outline through the tree and global route* |
 | `make ci` from a clean checkout | passes | the CI files of this commit |
 | RTL freeze | declared at commit 3cae777 | below |
 
