@@ -43,7 +43,12 @@ its figure in `signoff/pending`.
   incremental route.
 - The tree now balances each clock-gate branch against the free tree. Port
   skew passes (0.432 ns), and clock slew at tt is still over its limit.
-- The narrow outline was not built in this round.
+- The narrow outline has its own sign-off configuration and is built by
+  `make signoff` after the base. It has been placed and taken through the
+  tree: its floorplan, pin and early sign-off checks pass, and setup is at
+  -0.002 ns. Its global route stops with GRT-0232 after the repair at that
+  stage, in the west read channel (run record *Narrow outline through the
+  tree and global route*), so it has not been routed or signed off.
 
 | item | state | figures from |
 |---|---|---|
@@ -60,7 +65,7 @@ its figure in `signoff/pending`.
 | detailed routing, GDS | GDS written; 792 router violations, 449 deck violations, 4 shorts, 184 antenna nets open | second release run |
 | ECO stage | not written | |
 | full sign-off, both modes and all corners | run, `SIGNOFF OPEN` | second release run; figures in `runs/signoff.csv` |
-| narrow outline | not built in this round | |
+| narrow outline | placed and through the tree; floorplan, pin and early sign-off checks pass; global route stops with GRT-0232 after repair; not routed | run record *Narrow outline through the tree and global route* |
 | `make ci` from a clean checkout | passes | the CI files of this commit |
 | RTL freeze | declared at commit 3cae777 | below |
 
@@ -108,15 +113,16 @@ through the SRAMs rest on the kit's typical-only view and are estimates.
 | command | what it does |
 |---|---|
 | `.ci/run` | the CI: installs what is missing and runs `make ci` |
-| `make ci` | bench, coverage, mutants, flow through placement, early sign-off, floorplan and four-state checks |
+| `make ci` | bench, coverage, mutants, then for both outlines the flow through placement, early sign-off and floorplan check; four-state checks and the narrow outline's pin check |
 | `make synth`, `make floorplan`, `make place`, `make grt` | the flow stages of the base outline; add `REVISION=narrow` for the narrow one |
 | `make cts`, `make route`, `make gds` | clock tree, routing, and the final database, netlist, SPEF and GDS |
 | `make clocks`, `make sram-pins` | insertion delay and skew of both clocks, and the SRAM pin slew and driver distance, at ss, tt and ff |
-| `make power-sources` | the IR feed points at the met5 strap ends, into `signoff/zokor_bss.sources.toml` |
+| `make power-sources` | the IR feed points at the met5 strap ends, into `signoff/zokor_bss.sources.toml` (with `REVISION=narrow`, `signoff/zokor_bss_narrow.sources.toml`) |
 | `make layout-image`, `make route-image` | the routed picture and the congestion map at global route |
 | `make views` | the hand-off views of the final database in `build/views/REVISION/`: GDS, netlist with and without supplies, LEF abstract, Liberty model and SPEF at ss, tt and ff, and the SDC of both modes |
 | `make pin-table` | the outline and pin tables of the integration notes from the final database, into `doc/pins_REVISION.inc` |
-| `make signoff` | the whole build, then `signoff run signoff/zokor_bss.toml --record` and the project's final checks (four-state and scan-shift simulation on the final netlist, floorplan check, SRAM pin and clock reports) |
+| `make signoff` | for each outline the whole build, then `signoff run` with `signoff/zokor_bss.toml` or `signoff/zokor_bss_narrow.toml` and `--record`, and the project's final checks (four-state and scan-shift simulation on the final netlist, floorplan check, SRAM pin and clock reports); then the narrow outline's pin check on both final databases |
+| `make check-narrow-pins` | the narrow outline's pins against the base's: south, west and north pins unchanged, east pins at their heights on the new edge |
 
 The test command is `make ci`. Required tools: `signoff` (the sign-off
 command of this machine, which judges every result), OpenROAD-flow-scripts in
@@ -133,6 +139,6 @@ sky130_sram_macros). `build/` holds every result and is not committed.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration and the floorplan, power grid and placement hooks |
 | `checks/` | the project's own checks (floorplan and scan targets, four-state and scan-shift simulations) |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of both outlines, their shared entries, locked limits and the list of open items |
 | `doc/` | specification, interface, floorplan, clock tree and routing, verification, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
