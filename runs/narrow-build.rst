@@ -103,5 +103,12 @@ from the base floorplan, which is the start. The frozen logic item will fail
 in this way until the narrow outline keeps the base's chain order, with the
 start moved to the base's placed database.
 
+``make ci`` then ran in the same folder, with both outlines' synthesis and
+floorplans and the narrow placement already built, and passed in 9 minutes
+48 s. Of that, the base placement took 5 minutes 40 s, and the narrow
+outline's early sign-off and checks 45 s. From a clean checkout the narrow
+floorplan and placement add about 9 minutes on four threads (28 s and 8
+minutes in this run).
+
 Not run: detailed routing, GDS, the whole sign-off of the narrow outline and
 ``make ci`` from a clean checkout.
