@@ -206,45 +206,6 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   lappend orders [lmap flop $order { lindex $flop 0 }]
 }
 
-# BASE CHAIN ORDER
-# The narrow outline keeps the base's chains flop for flop, so that its
-# netlist differs from the base's only by repair. The base writes its order,
-# and the narrow outline reads it in place of its own serpentine.
-set order_file $::env(RESULTS_DIR)/scan_order.txt
-if { $::env(FLOW_VARIANT) eq "narrow" } {
-  set base_file [file join [file dirname $::env(RESULTS_DIR)] base scan_order.txt]
-  set stream [open $base_file]
-  set orders {}
-  foreach line [split [string trim [read $stream]] \n] {
-    set order {}
-    foreach name $line {
-      set flop [$block findInst $name]
-      if { $flop eq "NULL" } {
-        error "$base_file names $name, which is not in the netlist"
-      }
-      lappend order $flop
-    }
-    lappend orders $order
-  }
-  close $stream
-  if { [llength $orders] != $chain_count } {
-    error "$base_file holds [llength $orders] chains, not $chain_count"
-  }
-  set lengths {}
-  for { set chain 0 } { $chain < $chain_count } { incr chain } {
-    set entry [box_center [[lindex [[lindex $scan_inputs $chain] getBPins] 0] getBBox]]
-    set exit [box_center [[lindex [[lindex $scan_outputs $chain] getBPins] 0] getBBox]]
-    set placed [lmap flop [lindex $orders $chain] { list $flop {*}[box_center [$flop getBBox]] }]
-    lappend lengths [path_length $placed $entry $exit]
-  }
-  puts "chain order read from $base_file"
-}
-set stream [open $order_file w]
-foreach order $orders {
-  puts $stream [lmap flop $order { $flop getName }]
-}
-close $stream
-
 # TIE CELLS ON SCAN_OUT
 foreach bterm $scan_outputs {
   set net [$bterm getNet]
