@@ -8,7 +8,8 @@ THREADS ?= 4
 
 WORK_HOME = $(abspath $(WORK))
 MACRO_VIEWS = $(WORK_HOME)/macro
-RESULTS = $(WORK_HOME)/results/sky130hd/zokor_bss/$(REVISION)
+FLOW_RESULTS = $(WORK_HOME)/results/sky130hd/zokor_bss
+RESULTS = $(FLOW_RESULTS)/$(REVISION)
 REPORTS = $(WORK_HOME)/reports/sky130hd/zokor_bss/$(REVISION)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -40,9 +41,17 @@ macro-views: $(MACRO_VIEWS)/$(SRAM).lef $(MACRO_VIEWS)/$(SRAM).lib
 
 # FLOW STAGES
 ifeq ($(REVISION),narrow)
+# ORFS writes no canonical RTLIL when it copies a netlist, so each of its later
+# calls would copy the base netlist again and rebuild every stage after it.
+# An empty RTLIL file with the time of the copy stands in for it.
+CANONICAL_RTLIL = $(RESULTS)/1_1_yosys_canonicalize.rtlil
+
 synth: macro-views
-	test -f $(WORK_HOME)/results/sky130hd/zokor_bss/base/1_2_yosys.v || $(MAKE) synth REVISION=base
+	test -f $(FLOW_RESULTS)/base/1_2_yosys.v || $(MAKE) synth REVISION=base
 	$(ORFS) synth
+	if [ ! -e $(CANONICAL_RTLIL) ] || [ $(RESULTS)/1_2_yosys.sdc -nt $(CANONICAL_RTLIL) ]; then \
+		touch -r $(RESULTS)/1_2_yosys.sdc $(CANONICAL_RTLIL) $(RESULTS)/1_2_yosys.v; \
+	fi
 else
 synth: macro-views
 	$(ORFS) synth
@@ -99,7 +108,8 @@ clocks:
 
 # IR FEED
 # Sign-off feeds each rail at the ends of its met5 straps, from this file.
-SOURCES_FILE = signoff/zokor_bss$(if $(filter narrow,$(REVISION)),_narrow).sources.toml
+CONFIG_NAME = zokor_bss$(if $(filter narrow,$(REVISION)),_narrow)
+SOURCES_FILE = signoff/$(CONFIG_NAME).sources.toml
 .PHONY: power-sources
 power-sources:
 	test -f $(RESULTS)/2_floorplan.odb || $(MAKE) floorplan
@@ -107,7 +117,7 @@ power-sources:
 		$(OPENROAD) flow/power_sources.tcl
 
 # ROUTING AND FINISH
-.PHONY: route gds sram-pins layout-image route-image signoff
+.PHONY: route gds sram-pins layout-image route-image signoff signoff-revision
 route: cts
 	$(ORFS) route
 
@@ -189,27 +199,45 @@ pin-table:
 	test -f $(RESULTS)/6_final.odb || $(MAKE) gds
 	ODB_FILE=$(RESULTS)/6_final.odb $(OPENROAD) flow/pin_table.tcl > $(PIN_TABLE) || { cat $(PIN_TABLE); exit 1; }
 
-# A full build from the checkout, then sign-off and the project's own checks
 ifeq ($(filter checks/checks.mk,$(MAKEFILE_LIST)),)
 include checks/checks.mk
 endif
 
-signoff: gds power-sources
-	signoff run signoff/zokor_bss.toml -j $(THREADS) --record; echo $$? > $(WORK_HOME)/signoff.status
+# SIGN-OFF
+# One outline: a full build from the checkout, sign-off and the final checks
+SIGNOFF = signoff run signoff/$(CONFIG_NAME).toml -D build=$(BUILD) -j $(THREADS)
+
+signoff-revision: gds power-sources
+	$(SIGNOFF) --record; echo $$? > $(REPORTS)/signoff.status
 	status=0; \
 	for target in checks-final check-floorplan sram-pins clocks views; do \
 		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
-	test $$status -eq 0 && exit $$(cat $(WORK_HOME)/signoff.status)
+	test $$status -eq 0 && exit $$(cat $(REPORTS)/signoff.status)
+
+# Both outlines, then the narrow outline's pins against the base's on the
+# final databases
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=narrow || status=1; \
+	$(MAKE) --no-print-directory check-narrow-pins check-narrow-pins-bad \
+		BASE_PINS_ODB=$(FLOW_RESULTS)/base/6_final.odb NARROW_PINS_ODB=$(FLOW_RESULTS)/narrow/6_final.odb || status=1; \
+	exit $$status
 
 # CI
-# The bench, coverage and mutants on the RTL, the flow through placement, the
-# early sign-off of the placed design and the project's own checks on it.
-.PHONY: ci
+# The bench, coverage and mutants on the RTL, then for each outline the flow
+# through placement, the early sign-off of the placed design and the
+# project's own checks on it.
+.PHONY: ci ci-place
 ci:
-	signoff run signoff/zokor_bss.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/zokor_bss.toml --only lock,design,bench,coverage,mutants -D build=$(BUILD) -j $(THREADS) \
 		--out $(BUILD)/signoff/ci-function
-	$(MAKE) place
-	signoff run signoff/zokor_bss.toml --early $(RESULTS)/3_place.odb -j $(THREADS) \
-		--out $(BUILD)/signoff/ci-early
+	$(MAKE) ci-place REVISION=base
 	$(MAKE) checks-ci
+	$(MAKE) ci-place REVISION=narrow
+	$(MAKE) check-floorplan check-narrow-pins check-narrow-pins-bad REVISION=narrow
+
+ci-place:
+	$(MAKE) place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/ci-early-$(REVISION)
