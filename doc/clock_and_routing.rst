@@ -51,6 +51,18 @@ the gate of every branch that is more than 0.15 ns early
 until none is. Late branches are left as they are. On the base design this
 took four rounds and 32 buffers.
 
+Small gated branches get only a few leaves from the tree builder, and where
+their registers spread along a channel a single clock net spanned up to
+850 um. Routed, such nets reached 357 ps of slew at tt against the 150 ps
+limit. Before the branches are balanced, ``cts_repair.tcl`` cuts every net
+of a clock buffer whose sinks span more than 350 um (half-perimeter) into
+groups of at most 200 um, halving the longer side each time, and puts a
+``clkbuf_8`` at the row nearest each group's centre. On the base design this
+added 448 buffers and raised the free tree's mean at ss from 5.09 to
+5.82 ns. It cleared the clock slew, and the port registers, which the cuts
+reach unevenly, then spread over 0.586 ns at ss (record *Release build of
+both outlines*).
+
 After the tree, ``cts_repair.tcl`` sets ``::clock_tree_built``, reads the
 functional constraints again so that the port delays follow the tree, and
 repairs setup and hold (with a hold margin of 0.05 ns) before legalizing.
@@ -127,11 +139,39 @@ with EST-0104. The stock repair
 after detailed routing is skipped, since each of its rounds runs the
 detailed router again over the regions at the SRAM pins where it is stuck.
 
+The stock repair after global routing is left out
+(``SKIP_INCREMENTAL_REPAIR``): with the clock buffers of the cuts in place,
+its legalization moved a buffer 302 um and the incremental route stopped
+with GRT-0232, as the narrow outline's did after a move of 456 um.
+
 Detailed routing stops after 11 passes (``DETAILED_ROUTE_END_ITERATION``).
 On the base design the violations fell to 808 by then, nearly all of them
 on met4 and met3 at the data and address pins of the macros' side edges;
 four more passes took nearly two hours and reached 803. The record *Release
 build and full sign-off of the base outline* gives the breakdown.
+
+ECO on the routed database
+--------------------------
+
+``eco.tcl`` runs in the fill-cell step, on the routed database before the
+fill cells, and carries the repair that the diodes made necessary:
+
+- Parasitics are extracted with the kit's OpenRCX rules, max for the slow
+  corner and min for the fast one, with the cut resistances of the kit's
+  technology LEF, which the platform's copy lacks.
+- ``repair_design`` and ``repair_timing`` (setup margin 0.05 ns, hold margin
+  0.08 ns) run with the sequential cells and the platform's dont-use cells
+  held out, so registers and clock wires stay as routed. The cells that the
+  repair leaves alone are locked through legalization.
+- The nets of new and resized cells lose their wires, the detailed router's
+  pin access is run for the new cells, and those nets are routed globally
+  again, incrementally.
+- The detailed router then routes the whole block again, so antenna repair
+  is not repeated after it, and no extraction follows it, since the
+  extraction drops the router's patch wires.
+
+The record *ECO stage and clock-net cuts, trials on the second release
+build* gives the faults met on the way.
 
 Running the flow
 ----------------
@@ -144,7 +184,7 @@ Running the flow
    * - ``make cts``
      - clock tree, SRAM clock and address drivers, timing repair
    * - ``make route``
-     - global and detailed routing, antenna repair and fill cells
+     - global and detailed routing, antenna repair, the ECO and fill cells
    * - ``make gds``
      - ``6_final.odb``, ``6_final.v``, ``6_final.gds`` and ``6_final.spef``
    * - ``make clocks``

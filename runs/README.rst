@@ -8,15 +8,17 @@ otherwise. Area is the standard-cell area, SRAMs taken out. Overflow is the
 global-route overflow summed over met1 to met4. The record of each run is
 named in brackets in the first column: *Synthesis count at both ends of the
 crossbar reach* (synthesis count), *Placement and global route of both
-outlines* (placement), *Clock tree of the base outline* (clock tree) and
+outlines* (placement), *Clock tree of the base outline* (clock tree),
 *Global and detailed routing of the base outline* (routing),
-*Read-channel rows and global routing of the base outline* (read channel)
+*Read-channel rows and global routing of the base outline* (read channel),
 *Release build and full sign-off of the base outline* (release),
 *Unturned SRAM floorplan of the base outline* (unturned), *Second
-release build of the base outline* (second release) and *Narrow outline
-through the tree and global route* (narrow build). Rows
-of the release record after global routing give sign-off's figures from the
-routed database, with its own extraction.
+release build of the base outline* (second release), *Narrow outline
+through the tree and global route* (narrow build), *ECO stage and clock-net
+cuts, trials on the second release build* (ECO trials) and *Release build
+of both outlines* (third release). Rows of the release records after global
+routing give sign-off's figures from the routed database, with its own
+extraction.
 Rows after the tree use propagated clocks.
 
 .. list-table::
@@ -283,3 +285,30 @@ Rows after the tree use propagated clocks.
      - 0 before repair, 91 gcells at the stop
      -
      -
+   * - clock-net cuts, first version (ECO trials)
+     - c64701f
+     - global route
+     - -0.643
+     -
+     - -0.054
+     - 0
+     -
+     -
+   * - third release, stock repair at global route (third release)
+     - c64701f
+     - global route, GRT-0232 after the repair
+     -
+     -
+     -
+     - 0 before the repair
+     -
+     -
+   * - third release, base (third release)
+     - 420190c
+     - GDS and full sign-off, after the ECO
+     - -0.570
+     - -3.572
+     - -0.058
+     - 0
+     - 822 router and 2,142 met3 minimum area; 2,585 deck
+     - 525,314

@@ -1,17 +1,17 @@
 name,figure,value
 zokor_bss,bench_cycles_per_line,8
 zokor_bss,bench_trigger_latency,8
-zokor_bss,cell_area_um2,510911
+zokor_bss,cell_area_um2,525314
 zokor_bss,core_area_um2,4.00461e+06
 zokor_bss,die_area_um2,4.09205e+06
 zokor_bss,excepted_endpoints,336
 zokor_bss,exceptions,12
-zokor_bss,hold_slack_ns,0.016566
+zokor_bss,hold_slack_ns,-0.058005
 zokor_bss,max_delays_ns,13.333
 zokor_bss,mdot_per_s,600.015
 zokor_bss,period_ns,13.333
-zokor_bss,power_mw,135.106
-zokor_bss,setup_slack_ns,-0.910912
+zokor_bss,power_mw,136.09
+zokor_bss,setup_slack_ns,-0.570031
 zokor_bss,synth_cells,29309
 zokor_bss,timed_endpoints,28380
-zokor_bss,wire_length_um,3.74207e+06
+zokor_bss,wire_length_um,3.7525e+06
