@@ -200,4 +200,67 @@ tree's mean at ss rose from 5.087 to 5.822 ns, and the cuts add a buffer
 level to some port registers' branches and not to others. The tree step
 needed 907 hold buffers, against 326 in the second release.
 
-Not done in this run: ``signoff run --release`` on the base.
+
+Narrow outline
+--------------
+
+Its chains were first kept in the base's order (commit 66d2d19, reverted in
+4069f1f), so that its netlist would differ from the base's only by repair.
+They then ran across the narrow placement: the first global route used
+52.44% of the tracks and overflowed on 406 edges (42.07% and no overflow
+with its own chains), and the stage stopped with GRT-0116. With the chains
+stitched by location again, global routing had no overflow (42.36%), and
+setup after the diodes was -0.866 ns from global-route parasitics. The
+detailed router's passes: 42,768, 22,294, 20,993, 4,205, 1,093, 901, 868,
+858, 843, 829, 814, 813.
+
+Sign-off with ``signoff/zokor_bss_narrow.toml``, before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - narrow outline
+   * - routing
+     - met4 spacing 505, met4 non-sufficient metal 173, met4 shorts 82, met3
+       spacing 32, met3 shorts 4, one met1 short to VSS
+   * - drc
+     - m4.1 318, m4.2 126, m3.2 4
+   * - lvs
+     - 7 shorts
+   * - antenna
+     - 192 nets
+   * - setup at ss
+     - -1.699 ns, 65 endpoints, SRAM ``dout1[23]`` to ``group[5].bank.dose[3]``
+   * - hold at ff
+     - -0.018 ns, 7 endpoints
+   * - clocks
+     - pass: port skew 0.226 ns at ss, clock slew met at tt
+   * - slew and capacitance at ss
+     - 2,141 and 153 pins
+   * - frozen
+     - ports and pin order pass; logic finds 6,723 changes, every flop's
+       scan input, since the chains are stitched by location
+   * - IR drop, power, cell area
+     - 0.70% (12.7 mV), 134.77 mW, 515,556 um2
+
+The first sign-off of the narrow outline listed ``zokor_bss_narrow:clocks``
+as open, and sign-off failed the run on that row, since nothing failed
+under it. The row was taken out and sign-off ran again on the same
+database. The narrow pin check passed on the narrow final database against the base
+floorplan of the same build folder (``make check-narrow-pins`` with
+``BASE_PINS_ODB`` and ``NARROW_PINS_ODB`` set), since the base's final
+database was being rebuilt at the time::
+
+    east     ok   6 of 6 pins on the new edge at the base's heights
+    CHECK PASS narrow-pins
+
+Not done
+--------
+
+- ``signoff run --release`` on either configuration.
+- One ``make signoff`` of both outlines from an empty ``build/`` on one
+  commit.
+- The base ECO at commit 213cb8e (no extraction after routing, hold margin
+  0.08 ns) was started again on the routed database and had not finished
+  when this record was written.
