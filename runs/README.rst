@@ -312,3 +312,21 @@ Rows after the tree use propagated clocks.
      - 0
      - 822 router and 2,142 met3 minimum area; 2,585 deck
      - 525,314
+   * - third release, narrow with the base's chain order (third release)
+     - 66d2d19
+     - global route, GRT-0116
+     -
+     -
+     -
+     - 406
+     -
+     -
+   * - third release, narrow, no ECO (third release)
+     - 4069f1f
+     - GDS and full sign-off
+     - -1.699
+     - -20.33
+     - -0.018
+     - 0
+     - 797 router; 448 deck
+     - 515,556

@@ -247,7 +247,16 @@ Sign-off with ``signoff/zokor_bss_narrow.toml``, before the ECO:
 The first sign-off of the narrow outline listed ``zokor_bss_narrow:clocks``
 as open, and sign-off failed the run on that row, since nothing failed
 under it. The row was taken out and sign-off ran again on the same
-database. The narrow pin check passed on the narrow final database against the base
+database (``signoff run signoff/zokor_bss_narrow.toml -D build=build -j 6
+--record``)::
+
+    SIGNOFF OPEN zokor_bss_narrow (not signed off): 22 passed; open: frozen, routing, antenna, drc, lvs, slack, electrical
+
+The project's checks on the narrow final database: the four-state and
+scan-shift simulations pass (the bad chain fails as planned), and the SRAM
+pin report fails at every corner (all 144 untied pins over the kit's 0.04 ns
+at ss, worst 0.499 ns, 173 drivers more than 20 um away). ``make views
+REVISION=narrow`` wrote every view. The narrow pin check passed on the narrow final database against the base
 floorplan of the same build folder (``make check-narrow-pins`` with
 ``BASE_PINS_ODB`` and ``NARROW_PINS_ODB`` set), since the base's final
 database was being rebuilt at the time::

@@ -101,7 +101,7 @@ are estimates.
 | outline | about 1.6 : 1, die at most 4.10 mm2 | die 2572 x 1591 um, 4.092 mm2, core 1.63 : 1 | die 2495.44 x 1591 um, 1.57 : 1 |
 | routing layers | signals met1 to met4, grid met4 and met5 | met1 to met4, no overflow at global route | met1 to met4, no overflow at global route (42.36%) |
 | static IR drop | 3% per rail, SRAM at 10 mW | 0.76% (13.6 mV), fed at both ends of every met5 strap | 0.70% (12.7 mV) |
-| SRAM address pins | kit's 0.04 ns | 140 of 144 untied pins over at ss (worst 0.484 ns); drivers up to 452 um away | not measured |
+| SRAM address pins | kit's 0.04 ns | 140 of 144 untied pins over at ss (worst 0.484 ns); drivers up to 452 um away | 144 of 144 over at ss (worst 0.499 ns); drivers up to 448 um away |
 | planned size | 35,000 cells (limit 70,000) | 29,309 synthesized cells; 525,314 um2 of cells after routing | the same netlist; 515,556 um2 of cells after routing |
 | line and branch coverage | 90% | 99.5% and 98.3% | the same RTL |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | the same RTL |
