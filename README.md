@@ -37,8 +37,7 @@ its figure in `signoff/pending`.
 - The ECO stage (`flow/eco.tcl`) repairs slew, capacitance and timing on the
   routed database with the kit's extraction rules and routes the block
   again. Against the second release build, setup at ss went from -0.911 to
-  -0.570 ns and the slew misses
-  from 2,106 to 435 pins. In the third release it also extracted the routed
+  -0.570 ns and the slew misses from 2,106 to 435 pins. In the third release it also extracted the routed
   database a last time, which dropped the router's patch wires and left
   2,142 met3 minimum-area violations. Commit 213cb8e removes that
   extraction and raises the hold margin; the base ECO was started again at
