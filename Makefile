@@ -215,12 +215,23 @@ signoff-revision: gds power-sources
 	done; \
 	test $$status -eq 0 && exit $$(cat $(REPORTS)/signoff.status)
 
-# Both outlines, then the narrow outline's pins against the base's on the
-# final databases
+# Both outlines side by side on half the threads each, once the base netlist
+# that the narrow outline re-fits is synthesized, then the narrow outline's
+# pins against the base's on the final databases. Each outline's output goes
+# to its own log.
+REVISION_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
 signoff:
+	$(MAKE) --no-print-directory synth REVISION=base
+	mkdir -p $(BUILD)/logs
 	status=0; \
-	$(MAKE) --no-print-directory signoff-revision REVISION=base || status=1; \
-	$(MAKE) --no-print-directory signoff-revision REVISION=narrow || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=base THREADS=$(REVISION_THREADS) \
+		> $(BUILD)/logs/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=narrow THREADS=$(REVISION_THREADS) \
+		> $(BUILD)/logs/signoff_narrow.log 2>&1 & narrow=$$!; \
+	wait $$base || { echo "base outline failed"; status=1; }; \
+	wait $$narrow || { echo "narrow outline failed"; status=1; }; \
+	tail -5 $(BUILD)/logs/signoff_base.log $(BUILD)/logs/signoff_narrow.log; \
 	$(MAKE) --no-print-directory check-narrow-pins check-narrow-pins-bad \
 		BASE_PINS_ODB=$(FLOW_RESULTS)/base/6_final.odb NARROW_PINS_ODB=$(FLOW_RESULTS)/narrow/6_final.odb || status=1; \
 	exit $$status

@@ -63,6 +63,20 @@ added 448 buffers and raised the free tree's mean at ss from 5.09 to
 reach unevenly, then spread over 0.586 ns at ss (record *Release build of
 both outlines*).
 
+The port budgets count from the mean clock arrival, and sign-off holds each
+of the 183 ``core_clk`` port registers to 0.5 ns of the port registers' mean.
+These are the flops that an input of the stream, trigger or reset reaches,
+or that drive a stream or pulse-timing output, found by fan-in and fan-out
+from the ports. After the gate branches, each port register more than
+0.25 ns before the latest one gets a ``clkbuf_2`` on its clock pin, shared
+by the early registers of one leaf net, one a round. Late registers are not
+pulled earlier, since that would undo the cuts. On the base design, from the
+placed database of commit 213cb8e at placement parasitics, the port
+registers went from 5.467 to 6.260 ns (mean 5.871) to 6.028 to 6.271 ns
+(mean 6.165) in four rounds and 67 buffers, and the tree step's setup and
+hold figures stayed the same (-0.021 ns and +0.022 ns, 929 hold buffers
+against 907).
+
 After the tree, ``cts_repair.tcl`` sets ``::clock_tree_built``, reads the
 functional constraints again so that the port delays follow the tree, and
 repairs setup and hold (with a hold margin of 0.05 ns) before legalizing.

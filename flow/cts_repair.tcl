@@ -276,6 +276,83 @@ dict for { gate pins } $branches {
   puts [format "branch %-48s %4d clock pins, mean %.3f ns" [$gate getName] [llength $pins] [mean_arrival $pins]]
 }
 
+# PORT REGISTERS
+# The port budgets count from the mean clock arrival, and every port register
+# must be clocked within 0.5 ns of that mean. The long-net cuts add a buffer
+# level to some port branches and not to others (0.586 ns at ss, routed), so
+# the early port registers get a clock delay buffer, one a round, until each
+# is within port_window of the latest. Late ones cannot be pulled earlier
+# without undoing the cuts.
+set port_window 0.25
+proc port_register_clock_pins {} {
+  set inputs [get_ports {stripe_tdata[*] stripe_tvalid stripe_tlast beat_tready line_trig rst_n}]
+  set outputs [get_ports {stripe_tready beat_tdata[*] beat_tvalid beat_tlast pt_line_start pt_fault[*]}]
+  set cells [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to $outputs -startpoints_only -flat]] {
+    set cell [get_cells -of_objects $pin]
+    if { $cell ne "" && [regexp {__s?e?df} [get_property $cell ref_name]] } {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  set pins {}
+  foreach name [dict keys $cells] {
+    lappend pins [sta::find_pin $name/CLK]
+  }
+  return $pins
+}
+
+proc port_arrivals { pins } {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+set port_pins [port_register_clock_pins]
+set port_delay_count 0
+for { set round 0 } { $round < 6 } { incr round } {
+  estimate_parasitics -placement
+  set arrivals [port_arrivals $port_pins]
+  set latest [lindex $arrivals end 0]
+  set sum 0.0
+  foreach pair $arrivals {
+    set sum [expr { $sum + [lindex $pair 0] }]
+  }
+  puts [format "port round %d: %d port registers, %.3f to %.3f ns, mean %.3f ns" $round \
+    [llength $arrivals] [lindex $arrivals 0 0] $latest [expr { $sum / [llength $arrivals] }]]
+  set early [dict create]
+  foreach pair $arrivals {
+    lassign $pair arrival pin
+    if { $latest - $arrival > $port_window } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early [[$iterm getNet] getName] $iterm
+    }
+  }
+  if { [dict size $early] == 0 } {
+    break
+  }
+  dict for { net_name iterms } $early {
+    set x 0
+    set y 0
+    set load_pins {}
+    foreach iterm $iterms {
+      lassign [center [$iterm getBBox]] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      lappend load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    lassign [nearest_site [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]] site_x site_y
+    insert_buffer -net $net_name -load_pins $load_pins -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+      -location [list [expr { double($site_x) / $units }] [expr { double($site_y) / $units }]] \
+      -buffer_name port_delay_$port_delay_count -net_name port_delay_$port_delay_count
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    incr port_delay_count
+  }
+}
+puts "port registers: $port_delay_count delay buffers added"
+
 # SRAM ADDRESS DRIVERS
 source [file join [file dirname [info script]] sram_drivers.tcl]
 
