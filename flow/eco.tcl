@@ -66,43 +66,73 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 eco_report repaired
 
+# LEGALIZATION
+# Cells that a round leaves as they were are locked through legalization, so
+# that only its new and resized cells move. Buffers that land over an SRAM
+# are legalized far away, so the moves are listed. Taking such buffers out
+# again left merged global routes behind (GRT-0265).
+source [file join [file dirname [info script]] padding.tcl]
+proc legalize_round { masters } {
+  set changed {}
+  set locked {}
+  set origin [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+      if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+      dict set origin $name [$inst getLocation]
+    }
+  }
+  puts "ECO [llength $changed] cells new or resized"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $changed {
+    lassign [dict get $origin [$inst getName]] x y
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr { (abs($new_x - $x) + abs($new_y - $y)) / 1000.0 }]
+    if { $moved > 20 } {
+      puts [format "ECO %s %s moved %.1f um" [$inst getName] [[$inst getMaster] getName] $moved]
+    }
+  }
+}
+
+proc masters_now {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+legalize_round $masters_before
+
+# SECOND ROUND ON THE LEGALIZED CELLS
+# The first round sees its new nets through wire-load models (EST-0027). On
+# the routed database of commit 213cb8e, 62 of its cells were legalized more
+# than 50 um away, among them clkbuf_1 wire repeaters that then drove 500 to
+# 700 um to a single SRAM data pin (3.5 ns of slew at ss on placement
+# parasitics, 8.6 ns in sign-off). A second repair on placement parasitics of
+# the legalized cells sizes them up, and its own cells are legalized in turn.
+set masters_mid [masters_now]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 5000
+legalize_round $masters_mid
+report_check_types -max_slew -max_capacitance
+check_placement -verbose
+
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
+  if { ![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName] } {
     lappend changed $inst
   }
 }
-puts "ECO [llength $changed] cells new or resized"
-
-set origin [dict create]
-foreach inst $changed {
-  dict set origin [$inst getName] [$inst getLocation]
-}
-source [file join [file dirname [info script]] padding.tcl]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Buffers that land over an SRAM are legalized far away, so the moves are
-# listed. Taking such buffers out again left merged global routes behind
-# (GRT-0265).
-foreach inst $changed {
-  lassign [dict get $origin [$inst getName]] x y
-  lassign [$inst getLocation] new_x new_y
-  set moved [expr { (abs($new_x - $x) + abs($new_y - $y)) / 1000.0 }]
-  if { $moved > 20 } {
-    puts [format "ECO %s %s moved %.1f um" [$inst getName] [[$inst getMaster] getName] $moved]
-  }
-}
-check_placement -verbose
 
 # REROUTE THE TOUCHED NETS
 # The nets of every new or resized cell lose their wires, since their pins
