@@ -63,19 +63,13 @@ added 448 buffers and raised the free tree's mean at ss from 5.09 to
 reach unevenly, then spread over 0.586 ns at ss (record *Release build of
 both outlines*).
 
-The port budgets count from the mean clock arrival, and sign-off holds each
-of the 183 ``core_clk`` port registers to 0.5 ns of the port registers' mean.
-These are the flops that an input of the stream, trigger or reset reaches,
-or that drive a stream or pulse-timing output, found by fan-in and fan-out
-from the ports. After the gate branches, each port register more than
-0.25 ns before the latest one gets a ``clkbuf_2`` on its clock pin, shared
-by the early registers of one leaf net, one a round. Late registers are not
-pulled earlier, since that would undo the cuts. On the base design, from the
-placed database of commit 213cb8e at placement parasitics, the port
-registers went from 5.467 to 6.260 ns (mean 5.871) to 6.028 to 6.271 ns
-(mean 6.165) in four rounds and 67 buffers, and the tree step's setup and
-hold figures stayed the same (-0.021 ns and +0.022 ns, 929 hold buffers
-against 907).
+Delaying the early port registers does not help. The port budgets count
+from the mean clock arrival over all registers, and sign-off holds each
+port register to 0.5 ns of that mean. The late ones are those behind the
+cuts. A balance that delayed every port register to within 0.25 ns of the
+latest one (67 ``clkbuf_2``) made the port skew worse (0.686 ns at ss) and
+broke the clock slew at tt (235 ps) in the first release-candidate build,
+and it was taken out again (record *Release 1.0 build of both outlines*).
 
 After the tree, ``cts_repair.tcl`` sets ``::clock_tree_built``, reads the
 functional constraints again so that the port delays follow the tree, and
