@@ -16,7 +16,10 @@ outlines* (placement), *Clock tree of the base outline* (clock tree),
 release build of the base outline* (second release), *Narrow outline
 through the tree and global route* (narrow build), *ECO stage and clock-net
 cuts, trials on the second release build* (ECO trials) and *Release build
-of both outlines* (third release). Rows of the release records after global
+of both outlines* (third release), *ECO repair after legalization, trial on
+a routed database* (ECO legalization), *Release 1.0 build of both outlines*
+(release 1.0) and *Pin access of a turned SRAM, detailed-route trials on
+one macro* (pin access). Rows of the release records after global
 routing give sign-off's figures from the routed database, with its own
 extraction.
 Rows after the tree use propagated clocks.
@@ -330,3 +333,57 @@ Rows after the tree use propagated clocks.
      - 0
      - 797 router; 448 deck
      - 515,556
+   * - ECO second round, repair and legalization only (ECO legalization)
+     - 213cb8e
+     - ECO repair, no route
+     -
+     -
+     -
+     -
+     -
+     -
+   * - candidate, base (release 1.0)
+     - 373b13b
+     - GDS and full sign-off
+     - -1.814
+     - -5.59
+     - -0.082
+     - 0
+     - 791 router; 446 deck
+     - 527,740
+   * - candidate, narrow (release 1.0)
+     - 373b13b
+     - GDS and full sign-off
+     - -1.798
+     - -5.99
+     - +0.018
+     - 0
+     - 790 router; 442 deck
+     - 520,515
+   * - release 1.0, base (release 1.0)
+     - 0afce0e
+     - GDS and full sign-off
+     - -0.556
+     - -0.856
+     - -0.067
+     - 0
+     - 803 router; 442 deck
+     - 528,041
+   * - release 1.0, narrow (release 1.0)
+     - 0afce0e
+     - GDS and full sign-off
+     - -0.845
+     - -1.138
+     - +0.029
+     - 0
+     - 797 router; 446 deck
+     - 521,310
+   * - one SRAM cut, pins at 0.3 um, 10 passes (pin access)
+     - 373b13b
+     - detailed route of the cut
+     -
+     -
+     -
+     -
+     - 71 router (107 with the kit's pins)
+     -

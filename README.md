@@ -11,59 +11,62 @@ eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 ![routed base outline](doc/images/routed_base.png)
 
 The picture shows the routed base outline of the third release build
-(`make layout-image`, fill cells hidden): two rows of four turned SRAMs, two columns on each side of the logic
-spine, with the stream pins under the spine on the south edge. The
-congestion map at global route of the second release build is
-`doc/images/congestion_routed_base.png`. The unturned 3 x 3 arrangement that
-was tried in place of the turned one is shown placed and globally routed in
+(`make layout-image`, fill cells hidden; not yet redrawn from release 1.0,
+whose floorplan is the same): two rows of four turned SRAMs, two columns on
+each side of the logic spine, with the stream pins under the spine on the
+south edge. The unturned 3 x 3 arrangement that was tried in place of the
+turned one is shown placed and globally routed in
 `doc/images/unturned_placement.png` and `doc/images/unturned_congestion.png`.
 
 ## Status
 
-**Not signed off, and release 1.0 is not cut.** Both outlines are built from
-the checkout to GDS and signed off in both modes at all three corners, with
-the verdict `SIGNOFF OPEN`. Release 1.0 needs one `make signoff` of both
-outlines from an empty `build/` on one commit, and that run has not been
-made: the figures below come from the third release build (run record
-*Release build of both outlines*), whose base started at commit c64701f and
-went on from the routed database at commit 420190c, and whose narrow outline
-was built at commit 4069f1f without the ECO stage. Each miss is listed with
-its figure in `signoff/pending`.
+**Release 1.0, not signed off.** Release 1.0 is the build of commit 0afce0e:
+one `make signoff THREADS=15` from an empty `build/`, both outlines side by
+side, with GDS, sign-off, the project's final checks and the hand-off views
+of each (run record *Release 1.0 build of both outlines*). Sign-off gave
+`SIGNOFF OPEN` on both, 22 checks passing on the base and 23 on the narrow
+outline. Every figure below comes from that run. Each miss is listed with
+its figure and cause in `signoff/pending`.
 
 - Nearly all routing, deck and LVS misses of both outlines sit at the data
-  and address pins on the side edges of the turned SRAMs. The unturned 3 x 3
-  arrangement that removes that cause overflowed global routing in all four
-  versions tried (run record *Unturned SRAM floorplan of the base outline*).
-- The ECO stage (`flow/eco.tcl`) repairs slew, capacitance and timing on the
-  routed database with the kit's extraction rules and routes the block
-  again. Against the second release build, setup at ss went from -0.911 to
-  -0.570 ns and the slew misses from 2,106 to 435 pins. In the third release it also extracted the routed
-  database a last time, which dropped the router's patch wires and left
-  2,142 met3 minimum-area violations. Commit 213cb8e removes that
-  extraction and raises the hold margin; the base ECO was started again at
-  that commit and had not finished when these figures were taken.
-- Long clock nets are cut at the tree, which clears the clock slew at tt
-  (124 pins over before, none now) and costs the port skew (0.586 ns, limit
-  0.5).
-- The narrow outline keeps the base's pins (pin check passes) and re-stitches
-  its chains by location, so the frozen logic item fails on its scan inputs.
+  and address pins on the side edges of the turned SRAMs, where the router
+  meets the macro's met4 obstruction. The unturned 3 x 3 arrangement that
+  removes that cause overflowed global routing in all four versions tried
+  (record *Unturned SRAM floorplan of the base outline*). Pins cut back to
+  their outer 0.3 um in a run-time LEF took a one-macro route trial from 107
+  to 71 violations (record *Pin access of a turned SRAM*), which is not yet
+  in the flow.
+- The ECO stage (`flow/eco.tcl`) repairs on the routed database with the
+  kit's extraction, legalizes, repairs slew and capacitance once more on the
+  legalized cells, and routes again. `global_route -end_incremental` drops
+  every routed wire, so that route covers the whole block (about 55 min)
+  and the antenna repair before it is undone on the rerouted nets.
+- The worst setup path is the SRAM read path, which the kit's Liberty
+  launches on the falling edge (half a period); the RTL read-data register
+  has not been made. Port skew misses on the late port registers behind
+  the clock-net cuts, which keep the clock slew met.
+- The narrow outline keeps the base's pins (pin check passes), meets hold
+  and the clock checks, and re-stitches its chains by location, so the
+  frozen logic item fails on its scan inputs.
+- `signoff run --release` was started on both configurations at the end of
+  the session; see the run record for what it said.
 
 | item | state | figures from |
 |---|---|---|
 | specification, interface, design review | done; floorplan-change review added | `doc/` |
 | integration notes | written; figures of the second release build | `doc/integration.rst` |
 | RTL, reference model, testbench | done, `XBAR_REACH` 64 | commit 3cae777 (RTL) |
-| bench, coverage, mutants, gate-level simulation, equivalence | pass | third release |
-| constraints for `func` and `shift` | sdc, constrained and exceptions pass | third release |
-| floorplan, power grid, placement | turned arrangement; placement, macros, grid and IR pass | third release |
-| unturned 3 x 3 floorplan | tried; global route overflows (23,295 to 38,320 edges); scripts kept in commit 8c779e9 | run record *Unturned SRAM floorplan of the base outline* |
-| scan chains stitched by placement | 7 chains of 947 to 948 flops on `core_clk`, one of 83 on `reg_clk`; shift simulation on the final netlist passes | third release |
-| clock tree | gate branches balanced, long nets cut; clock slew passes, port skew open | third release |
-| global routing | no overflow; the stock repair at this stage is left out | third release |
-| ECO stage | written; runs in `make route` ahead of the fill cells | third release |
-| detailed routing, GDS | GDS written; routing, deck, LVS and antenna open | third release |
-| hand-off views | `make views` written for both outlines | third release |
-| narrow outline | built to GDS without the ECO and signed off, `SIGNOFF OPEN`; pin check passes, frozen logic open | third release, narrow |
+| bench, coverage, mutants, gate-level simulation, equivalence | pass | release 1.0 |
+| constraints for `func` and `shift` | sdc, constrained and exceptions pass | release 1.0 |
+| floorplan, power grid, placement | turned arrangement; placement, macros, grid and IR pass | release 1.0 |
+| unturned 3 x 3 floorplan | tried; global route overflows (23,295 to 38,320 edges); scripts kept in commit 8c779e9 | record *Unturned SRAM floorplan of the base outline* |
+| scan chains stitched by placement | 7 chains of 947 to 948 flops on `core_clk`, one of 83 on `reg_clk`; shift simulation on both final netlists passes | release 1.0 |
+| clock tree | gate branches balanced, long nets cut; clock slew passes, base port skew open | release 1.0 |
+| global routing | no overflow; the stock repair at this stage is left out | release 1.0 |
+| ECO stage | two repair rounds and a full reroute, in `make route` ahead of the fill cells | release 1.0 |
+| detailed routing, GDS | GDS written; routing, deck, LVS and antenna open | release 1.0 |
+| hand-off views | written for both outlines | release 1.0 |
+| narrow outline | `SIGNOFF OPEN`, 23 pass; pin check passes, frozen logic open | release 1.0 |
 | `make ci` from a clean checkout | passes | the CI files of this commit |
 | RTL freeze | declared at commit 3cae777 | below |
 
@@ -74,38 +77,38 @@ times the whole block at once.
 changed `rtl/`. After it, an RTL change needs a reason from a report, a
 review or a failing test. The worst setup path starts at an SRAM read port,
 which the kit's Liberty launches on the falling clock edge, so the read data
-has half a period to reach `bank.dose`. After the ECO it misses by 0.570 ns
-at ss on the kit's typical-only SRAM view. Registering the read data before
-the bank's multiplexers is the RTL answer and has not been made.
+has half a period to reach `bank.dose`. It misses by 0.556 ns at ss on the
+kit's typical-only SRAM view. Registering the read data before the bank's
+multiplexers is the RTL answer and has not been made.
 
 ## Targets and results
 
-Base from the third release build, narrow from its narrow run (routed
-database, sign-off's own extraction; setup at ss 1.60 V 100 C, hold at ff).
-Figures on paths through the SRAMs rest on the kit's typical-only view and
-are estimates.
+Release 1.0, commit 0afce0e, both outlines from the same run (routed
+database, sign-off's own extraction; setup at ss 1.60 V 100 C, hold at
+ff). Figures on paths through the SRAMs rest on the kit's typical-only view
+and are estimates.
 
 | target | specification | base | narrow |
 |---|---|---|---|
-| core clock, setup at ss | 13.333 ns | WNS -0.570 ns, 13 of 14,076 endpoints, SRAM `dout1` to `bank.dose` | WNS -1.699 ns, 65 endpoints, SRAM `dout1` to `bank.dose` (no ECO) |
-| hold at ff | 0.05 ns uncertainty | -0.058 ns, 2 endpoints | -0.018 ns, 7 endpoints (no ECO) |
+| core clock, setup at ss | 13.333 ns | WNS -0.556 ns, 4 of 14,076 endpoints, SRAM `dout1` to `bank.dose` | WNS -0.845 ns, 4 endpoints, SRAM `dout1` to `bank.dose` |
+| hold at ff | 0.05 ns uncertainty | -0.067 ns, 2 endpoints (one scan path) | +0.029 ns, met |
 | register-port clock | 40 ns, asynchronous | met; crossings pass | met; crossings pass |
-| scan shift | 25 MHz, 8 chains | shift mode met at ss; 8 chains flushed on the final netlist | shift mode met at ss (+8.61 ns) |
-| clock port skew | 0.5 ns | 0.586 ns on `core_clk` at ss, 26 of 183 over | 0.226 ns, met |
-| clock slew | 150 ps at tt | met | met |
-| slew and capacitance | Liberty and SDC limits | 435 slew and 62 capacitance misses at ss | 2,141 slew and 153 capacitance misses at ss (no ECO) |
-| routing, DRC, LVS, antenna | clean | 2,142 met3 minimum-area (dropped patches) and 822 router violations, 7 shorts, 264 antenna nets | 797 router violations and one short to VSS, 448 deck, 7 shorts, 192 antenna nets |
+| scan shift | 25 MHz, 8 chains | shift mode met at ss; 8 chains flushed on the final netlist | the same |
+| clock port skew | 0.5 ns | 0.602 ns on `core_clk` at ss, 26 of 183 over | 0.499 ns, met |
+| clock slew | 150 ps at tt | 139.2 ps, met | 140.4 ps, met |
+| slew and capacitance | Liberty and SDC limits | 291 slew and 18 capacitance misses at ss | 225 and 16 at ss |
+| routing, DRC, LVS, antenna | clean | 803 router violations, 442 deck, 7 shorts, 264 antenna nets | 797, 446, 7 shorts, 235 antenna nets |
 | throughput | 8 cycles per line, 600 Mdot/s | 8 cycles per line, 600.02 Mdot/s | the same netlist |
 | trigger to first beat | at most 10 cycles | 8 cycles | the same netlist |
 | starting utilization | 42% | 42.08% of the placeable area | 42.08% |
-| outline | about 1.6 : 1, die at most 4.10 mm2 | die 2572 x 1591 um, 4.092 mm2, core 1.63 : 1 | die 2495.44 x 1591 um, 1.57 : 1 |
-| routing layers | signals met1 to met4, grid met4 and met5 | met1 to met4, no overflow at global route | met1 to met4, no overflow at global route (42.36%) |
+| outline | about 1.6 : 1, die at most 4.10 mm2 | die 2572 x 1591 um, 4.092 mm2, core 1.63 : 1 | die 2495.44 x 1591 um, 3.970 mm2, 1.58 : 1 |
+| routing layers | signals met1 to met4, grid met4 and met5 | met1 to met4, no overflow at global route | the same |
 | static IR drop | 3% per rail, SRAM at 10 mW | 0.76% (13.6 mV), fed at both ends of every met5 strap | 0.70% (12.7 mV) |
-| SRAM address pins | kit's 0.04 ns | 140 of 144 untied pins over at ss (worst 0.484 ns); drivers up to 452 um away | 144 of 144 over at ss (worst 0.499 ns); drivers up to 448 um away |
-| planned size | 35,000 cells (limit 70,000) | 29,309 synthesized cells; 525,314 um2 of cells after routing | the same netlist; 515,556 um2 of cells after routing |
+| SRAM address pins | kit's 0.04 ns | 141 of 144 untied pins over at ss (worst 0.511 ns); drivers up to 452 um away | 141 over (worst 0.508 ns); up to 448 um |
+| planned size | 35,000 cells (limit 70,000) | 29,309 synthesized cells; 528,041 um2 of cells after routing | the same netlist; 521,310 um2 |
 | line and branch coverage | 90% | 99.5% and 98.3% | the same RTL |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | the same RTL |
-| power | | 136.09 mW at 75 MHz | 134.77 mW |
+| power | | 136.22 mW at 75 MHz | 134.94 mW |
 
 ## Use
 
@@ -120,7 +123,7 @@ are estimates.
 | `make layout-image`, `make route-image` | the routed picture and the congestion map at global route |
 | `make views` | the hand-off views of the final database in `build/views/REVISION/`: GDS, netlist with and without supplies, LEF abstract, Liberty model and SPEF at ss, tt and ff, and the SDC of both modes |
 | `make pin-table` | the outline and pin tables of the integration notes from the final database, into `doc/pins_REVISION.inc` |
-| `make signoff` | for each outline the whole build, then `signoff run` with `signoff/zokor_bss.toml` or `signoff/zokor_bss_narrow.toml` and `--record`, and the project's final checks (four-state and scan-shift simulation on the final netlist, floorplan check, SRAM pin and clock reports); then the narrow outline's pin check on both final databases |
+| `make signoff` | synthesis once, then for both outlines side by side (half the threads each) the whole build, `signoff run` with `signoff/zokor_bss.toml` or `signoff/zokor_bss_narrow.toml` and `--record`, and the project's final checks (four-state and scan-shift simulation on the final netlist, floorplan check, SRAM pin and clock reports); then the narrow outline's pin check on both final databases |
 | `make check-narrow-pins` | the narrow outline's pins against the base's: south, west and north pins unchanged, east pins at their heights on the new edge |
 
 The test command is `make ci`. Required tools: `signoff` (the sign-off
