@@ -233,6 +233,17 @@ bad inputs fail as planned), and the SRAM pin report fails at every corner
 every view of both outlines. ``make signoff`` exits with an error, since
 those two checks fail.
 
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release -D build=build -j 7`` on each
+configuration, each with its own ``--out``, on the release 1.0 databases.
+It read the open items before their rows were brought to these figures, and
+nothing may be open under it, so both fail::
+
+    SIGNOFF FAIL zokor_bss (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL zokor_bss_narrow (not signed off): 24 passed; failed: frozen, routing, antenna, drc, lvs, slack, electrical; not applicable: rebuilt, levels, faults
+
 Not done
 --------
 

@@ -48,8 +48,8 @@ its figure and cause in `signoff/pending`.
 - The narrow outline keeps the base's pins (pin check passes), meets hold
   and the clock checks, and re-stitches its chains by location, so the
   frozen logic item fails on its scan inputs.
-- `signoff run --release` was started on both configurations at the end of
-  the session; see the run record for what it said.
+- `signoff run --release` fails on both configurations, as it must while
+  items are open (run record *Release 1.0 build of both outlines*).
 
 | item | state | figures from |
 |---|---|---|
