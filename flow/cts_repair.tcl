@@ -202,6 +202,19 @@ proc reaches_port { net } {
   return $found
 }
 
+# Only leaf nets are cut. Cut trunk nets got a buffer in front of each of
+# their branches, and the branches then ended at different depths (release
+# 1.1: 130 nets cut, 5.3 ns of insertion at ss and the port registers up to
+# 0.94 ns before the mean).
+proc drives_buffer { sinks } {
+  foreach iterm $sinks {
+    if { [regexp {__(clk)?(buf|inv|dlybuf)} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set split_count 0
 set parallel_count 0
 foreach net [$block getNets] {
@@ -218,7 +231,7 @@ foreach net [$block getNets] {
       lappend sinks $iterm
     }
   }
-  if { !$driven || [llength $sinks] < 2 } {
+  if { !$driven || [llength $sinks] < 2 || [drives_buffer $sinks] } {
     continue
   }
   lassign [span $sinks] width height
@@ -292,6 +305,57 @@ foreach net [$block getNets] {
   }
 }
 puts "long clock nets: $split_count buffers added, $parallel_count of them beside their leaf for port registers"
+
+# CLOCK BUFFERS AT THEIR SINKS
+# Some leaf buffers of the read capture registers stood in the spine, 460 um
+# from their registers in the read channel, and their clock pins saw 423 ps
+# of slew at tt. A clock buffer more than 100 um from the middle of its sinks
+# moves to the free site nearest that middle, and the feed wire takes the
+# distance instead.
+map_occupancy
+set moved_count 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver ""
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      lassign [center [$iterm getBBox]] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      incr loads
+    }
+  }
+  if { $driver eq "" || $loads == 0 || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]] } {
+    continue
+  }
+  set x [expr { $x / $loads }]
+  set y [expr { $y / $loads }]
+  lassign [center [$driver getBBox]] driver_x driver_y
+  set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+  if { $distance <= 100 * $units } {
+    continue
+  }
+  set width [[$driver getMaster] getWidth]
+  set site [free_site $x $y $width [expr { 60 * $units }]]
+  if { $site eq "" } {
+    puts [format "%s stays %.0f um from its sinks, no free site" [$driver getName] [expr { $distance / double($units) }]]
+    continue
+  }
+  lassign $site site_x site_y orient
+  $driver setOrient $orient
+  $driver setLocation $site_x $site_y
+  occupy $site_y $site_x [expr { $site_x + $width }]
+  puts [format "%s moved to its sinks from %.0f um" [$driver getName] [expr { $distance / double($units) }]]
+  incr moved_count
+}
+puts "clock buffers moved to their sinks: $moved_count"
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
@@ -382,6 +446,57 @@ for { set round 0 } { $round < 8 } { incr round } {
 estimate_parasitics -placement
 dict for { gate pins } $branches {
   puts [format "branch %-48s %4d clock pins, mean %.3f ns" [$gate getName] [llength $pins] [mean_arrival $pins]]
+}
+
+# PORT REGISTERS
+# Sign-off holds the port registers within 0.5 ns of the mean arrival of all
+# registers. A leaf whose port registers come early by more than 0.2 ns gets
+# a delay buffer in front of its leaf buffer, one a round, so that the leaf
+# wire keeps its strong driver.
+proc port_leaves {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { ![dict exists $::port_registers [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [regexp {__clk(buf|inv)_} [[[$iterm getInst] getMaster] getName]] } {
+        dict lappend leaves [[$iterm getInst] getName] $pin
+      }
+    }
+  }
+  return $leaves
+}
+
+set port_delay_count 0
+for { set round 0 } { $round < 6 } { incr round } {
+  estimate_parasitics -placement
+  set target [mean_arrival [all_registers -clock core_clk -edge_triggered -clock_pins]]
+  set inserted 0
+  set worst 0.0
+  dict for { name pins } [port_leaves] {
+    set gap [expr { $target - [mean_arrival $pins] }]
+    set worst [expr { max($worst, abs($gap)) }]
+    if { $gap < 0.2 } {
+      continue
+    }
+    set leaf [$block findInst $name]
+    set cell [expr { $gap > 0.5 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2" }]
+    lassign [center [$leaf getBBox]] x y
+    insert_buffer -buffer_cell $cell -net [[[$leaf findITerm A] getNet] getName] \
+      -load_pins [sta::find_pin $name/A] \
+      -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+      -buffer_name port_delay_$port_delay_count -net_name port_delay_$port_delay_count
+    incr port_delay_count
+    incr inserted
+  }
+  puts [format "port round %d: register mean %.3f ns, farthest port leaf %.3f ns away, %d delay buffers added" \
+    $round $target $worst $inserted]
+  if { $inserted == 0 } {
+    break
+  }
 }
 
 # SRAM ADDRESS DRIVERS
