@@ -54,22 +54,39 @@ took four rounds and 32 buffers.
 Small gated branches get only a few leaves from the tree builder, and where
 their registers spread along a channel a single clock net spanned up to
 850 um. Routed, such nets reached 357 ps of slew at tt against the 150 ps
-limit. Before the branches are balanced, ``cts_repair.tcl`` cuts every net
-of a clock buffer whose sinks span more than 350 um (half-perimeter) into
-groups of at most 200 um, halving the longer side each time, and puts a
-``clkbuf_8`` at the row nearest each group's centre. On the base design this
-added 448 buffers and raised the free tree's mean at ss from 5.09 to
-5.82 ns. It cleared the clock slew, and the port registers, which the cuts
-reach unevenly, then spread over 0.586 ns at ss (record *Release build of
-both outlines*).
+limit. Before the branches are balanced, ``cts_repair.tcl`` cuts every leaf
+net (one that drives no buffer) whose sinks span more than 350 um
+(half-perimeter) into groups of at most 200 um, halving the longer side each
+time, and puts a ``clkbuf_8`` at the row nearest each group's centre. A group
+that holds a port register gets its buffer beside the leaf buffer instead, on
+the leaf's input net, so that it keeps the leaf's depth.
 
-Delaying the early port registers does not help. The port budgets count
-from the mean clock arrival over all registers, and sign-off holds each
-port register to 0.5 ns of that mean. The late ones are those behind the
-cuts. A balance that delayed every port register to within 0.25 ns of the
-latest one (67 ``clkbuf_2``) made the port skew worse (0.686 ns at ss) and
-broke the clock slew at tt (235 ps) in the first release-candidate build,
-and it was taken out again (record *Release 1.0 build of both outlines*).
+Up to release 1.1 the trunk nets were cut as well. That put a buffer in
+front of each trunk branch, so the branches ended at different depths. On
+placement parasitics at ss the register arrivals then spread from 4.4 to
+6.8 ns, and the port registers came up to 0.9 ns before the mean (0.941 ns
+in sign-off). The cuts are now limited to leaf nets.
+
+The tree builder left some leaf buffers far from their registers. The leaf
+buffers of the read capture registers, which are fixed in the read
+channels, stood in the spine 460 um away, and their clock pins saw 423 ps of
+slew at tt in release 1.1. Every clock buffer more than 100 um from the
+middle of its sinks is therefore moved to the free site nearest that middle,
+so the feed wire takes the distance and the leaf wire stays short.
+
+Sign-off holds each port register within 0.5 ns of the mean arrival of all
+registers, and the port budgets count from that mean. After the branches are
+balanced, every leaf whose port registers are more than 0.2 ns early against
+that mean gets a delay buffer in front of its leaf buffer (``clkbuf_2``, or
+``clkdlybuf4s25_2`` for gaps over 0.5 ns), one a round. The delay drives only
+the leaf buffer's input, so the leaf wire keeps its strong driver. An earlier
+balance put ``clkbuf_2`` cells on the leaf nets themselves and broke the
+clock slew limit (record *Release 1.0 build of both outlines*).
+
+On the placement of release 1.1 these steps gave register arrivals of 5.6 to
+6.6 ns at ss and port leaves within 0.33 ns of the mean, with 138 buffers
+moved and 4 port delays (record *Clock tree balance on the release 1.1
+placement*).
 
 After the tree, ``cts_repair.tcl`` sets ``::clock_tree_built``, reads the
 functional constraints again so that the port delays follow the tree, and
@@ -162,21 +179,30 @@ ECO on the routed database
 --------------------------
 
 ``eco.tcl`` runs in the fill-cell step, on the routed database before the
-fill cells, and carries the repair that the diodes made necessary:
+fill cells:
 
 - Parasitics are extracted with the kit's OpenRCX rules, max for the slow
   corner and min for the fast one, with the cut resistances of the kit's
   technology LEF, which the platform's copy lacks.
-- ``repair_design`` and ``repair_timing`` (setup margin 0.05 ns, hold margin
-  0.08 ns) run with the sequential cells and the platform's dont-use cells
-  held out, so registers and clock wires stay as routed. The cells that the
+- ``repair_design`` (slew margin 40%, capacitance margin 20%) and
+  ``repair_timing`` (setup margin 0.25 ns, hold margin 0.15 ns) run with the
+  sequential cells and the platform's dont-use cells held out, so registers
+  and clock wires stay as routed. A second ``repair_design`` on placement
+  parasitics sizes the buffers that legalization moved. The cells that the
   repair leaves alone are locked through legalization.
 - The nets of new and resized cells lose their wires, the detailed router's
-  pin access is run for the new cells, and those nets are routed globally
-  again, incrementally.
-- The detailed router then routes the whole block again, so antenna repair
-  is not repeated after it, and no extraction follows it, since the
-  extraction drops the router's patch wires.
+  pin access is run for the new cells, those nets are routed globally again,
+  incrementally, and the detailed router runs.
+- Antennas are repaired on the routed wires, up to three rounds, each
+  followed by the detailed router.
+
+The margins cover what the reroute and the diodes take afterwards: release
+1.1 repaired to +0.052 ns here with margins of 0.05 ns and 10%, and sign-off
+then read -0.159 ns and 276 pins over the slew limit at ss. No extraction
+follows the last detailed route, since the extraction drops the router's
+patch wires. Each incremental global route in this stage drops every routed
+wire, so each detailed route starts again from the whole block (about 20
+minutes on eight threads).
 
 The record *ECO stage and clock-net cuts, trials on the second release
 build* gives the faults met on the way.

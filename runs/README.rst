@@ -20,8 +20,9 @@ of both outlines* (third release), *ECO repair after legalization, trial on
 a routed database* (ECO legalization), *Release 1.0 build of both outlines*
 (release 1.0), *Pin access of a turned SRAM, detailed-route trials on
 one macro* (pin access), *Port-register clock groups, tree trials on the
-release 1.0 placement* (port groups) and *Release 1.1 build of both
-outlines* (release 1.1). Rows of the release records after global
+release 1.0 placement* (port groups), *Release 1.1 build of both
+outlines* (release 1.1) and *Clock tree balance on the release 1.1
+placement* (tree balance). Rows of the release records after global
 routing give sign-off's figures from the routed database, with its own
 extraction.
 Rows after the tree use propagated clocks.
@@ -443,3 +444,12 @@ Rows after the tree use propagated clocks.
      - 0
      - 0 router; 0 deck
      - 551,893
+   * - tree balance, base (tree balance)
+     - 26195ea
+     - global route
+     - -0.115 after the tree, -0.702 after the diodes
+     - -0.185, -23.63
+     - +0.041, -0.007
+     - 0
+     -
+     -

@@ -174,8 +174,10 @@ The project's final checks on the renamed netlists: four-state and
 scan-shift simulations pass on both, and each bad input fails. The floorplan
 check passes on both (42.05% on the base). The SRAM pin report still fails
 (141 of 144 pins over the kit's 0.04 ns at ss), as the macros are turned.
-The narrow pin check fails on ``pt_line_start``, whose narrow pin sits at
-y 41.14 um against the base's 40.46 um.
+The narrow pin check passes on both final databases. Its bad input, with
+``pt_line_start`` moved one met3 pitch (y 41.14 um against the base's
+40.46 um), fails as it should. The first version of this record took that
+failure for the check's own.
 
 Clock slew now misses at the read capture registers, which stand fixed in
 the read channels, and every port register comes early against the mean,

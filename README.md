@@ -48,8 +48,8 @@ apart (commit 08ccb73); no build has run it yet. Release 1.0 (commit
   the read capture registers fixed in the read channels. Why the port
   registers come early has not been traced.
 - The narrow outline re-stitches its chains by location, so the frozen
-  logic item fails on its scan inputs, and one east pin (`pt_line_start`)
-  came out 0.68 um off the base's height.
+  logic item fails on its scan inputs. Its pin check against the base
+  passes.
 - `signoff run --release` was not run on release 1.1.
 
 | item | state | figures from |
