@@ -62,10 +62,11 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dlx* */s
 # (GRT-0029).
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 # The reroute and the antenna diodes after this repair cost the release 1.1
-# build 0.21 ns of setup (+0.052 ns here, -0.159 ns at sign-off), and left
-# 276 pins over the slew limit at ss, 157 of them diode pins. The margins
-# hold that back.
-repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 5000
+# build 0.21 ns of setup (+0.052 ns here, -0.159 ns at sign-off), hence the
+# setup margin. Slew and capacitance margins of 40% and 20% found 1,653 slew
+# misses in place of 332, and the 4,000 new and resized cells made the
+# incremental global route stop with GRT-0232, so they stay at 10%.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 5000
 repair_timing -setup -setup_margin 0.25 -repair_tns 100
 # The reroute below moves hold slack too. In release 1.0 the scan input of
 # crossbar.select_active[148] left this repair at +0.080 ns and reached
@@ -128,7 +129,7 @@ legalize_round $masters_before
 # the legalized cells sizes them up, and its own cells are legalized in turn.
 set masters_mid [masters_now]
 estimate_parasitics -placement
-repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 5000
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 5000
 legalize_round $masters_mid
 report_check_types -max_slew -max_capacitance
 check_placement -verbose
