@@ -88,6 +88,13 @@ On the placement of release 1.1 these steps gave register arrivals of 5.6 to
 moved and 4 port delays (record *Clock tree balance on the release 1.1
 placement*).
 
+In release 1.2 port skew passed on both outlines (0.480 ns and 0.492 ns at
+ss), but clock slew at tt rose to 464 ps (record *Release 1.2 build of both
+outlines*). The move also took drivers of nets that feed both buffers and
+registers, such as ``clknet_2_2_0_crossbar.word_clk`` (278 um), and it left
+the tree builder's dummy loads (``clkload*``) where they were, up to 450 um
+from a moved leaf buffer. Both are open.
+
 After the tree, ``cts_repair.tcl`` sets ``::clock_tree_built``, reads the
 functional constraints again so that the port delays follow the tree, and
 repairs setup and hold (with a hold margin of 0.05 ns) before legalizing.

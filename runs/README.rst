@@ -21,8 +21,9 @@ a routed database* (ECO legalization), *Release 1.0 build of both outlines*
 (release 1.0), *Pin access of a turned SRAM, detailed-route trials on
 one macro* (pin access), *Port-register clock groups, tree trials on the
 release 1.0 placement* (port groups), *Release 1.1 build of both
-outlines* (release 1.1) and *Clock tree balance on the release 1.1
-placement* (tree balance). Rows of the release records after global
+outlines* (release 1.1) *Clock tree balance on the release 1.1
+placement* (tree balance) and *Release 1.2 build of both outlines*
+(release 1.2). Rows of the release records after global
 routing give sign-off's figures from the routed database, with its own
 extraction.
 Rows after the tree use propagated clocks.
@@ -453,3 +454,30 @@ Rows after the tree use propagated clocks.
      - 0
      -
      -
+   * - release 1.2 first run, both outlines (release 1.2)
+     - 26195ea
+     - ECO, stopped with GRT-0232
+     - +0.005 (base) and +0.194 (narrow) after the ECO repair
+     -
+     - +0.150
+     - 0
+     -
+     -
+   * - release 1.2, base (release 1.2)
+     - 57a4c0a
+     - GDS and full sign-off
+     - -0.291
+     - -2.327
+     - -0.045
+     - 0
+     - 1 router; 1 deck
+     - 532,110
+   * - release 1.2, narrow (release 1.2)
+     - 57a4c0a
+     - GDS and full sign-off
+     - -0.043
+     - -0.043
+     - -0.083
+     - 0
+     - 40 router; 8 deck
+     - 535,477

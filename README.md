@@ -10,7 +10,7 @@ eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
 ![routed base outline](doc/images/routed_base.png)
 
-The picture shows the routed base outline of release 1.1 (`make
+The picture shows the routed base outline of release 1.2 (`make
 layout-image`, fill cells hidden): two rows of four turned SRAMs, two columns
 on each side of the logic spine, with the stream pins under the spine on the
 south edge. The unturned 3 x 3 arrangement that was tried in place of the
@@ -19,54 +19,57 @@ turned one is shown placed and globally routed in
 
 ## Status
 
-**Release 1.1, not signed off.** Release 1.1 is the build of commit 47eb6d2:
-one `make signoff THREADS=15` from an empty `build/`, both outlines side by
-side (run record *Release 1.1 build of both outlines*). That build gave a
-port-register clock group's buffer and net the same name, which stopped
-every check that reads the netlist. The nets were renamed on both final
-databases by `flow/rename_clock_nets.tcl`, and sign-off and the final checks
-were run again on them. Those runs give every figure below: `SIGNOFF OPEN` on
-both outlines, 24 checks passing, open items antenna, slack, clocks and
-electrical (and frozen on the narrow outline). The flow now names those nets
-apart (commit 08ccb73); no build has run it yet. Release 1.0 (commit
-0afce0e) is recorded in *Release 1.0 build of both outlines*.
+**Release 1.2, not signed off.** Release 1.2 is the build of commit 57a4c0a:
+`make signoff THREADS=15` from an empty `build/` at commit 26195ea, which
+stopped in the ECO stage of both outlines, continued in the same `build/`
+after commit 57a4c0a changed only the ECO script (run record *Release 1.2
+build of both outlines*). Every figure below comes from that build. Sign-off
+gives `SIGNOFF FAIL` on both outlines, because routing and the deck (and LVS
+on the narrow outline) regressed and are listed in `signoff/pending` only
+since that run. Release 1.1 (commit 47eb6d2, record *Release 1.1 build of
+both outlines*) remains the physically clean build: 0 router violations, 0
+deck markers and LVS clean on both outlines, `SIGNOFF OPEN`.
 
-- Routing, the kit's deck and LVS are clean on both outlines: 0 router
-  violations, 0 deck markers, LVS clean. The run-time SRAM LEF takes its
-  met3 and met4 obstruction along the macro edges from the kit's GDS, where
-  the kit's LEF had a blanket over empty area beside every pin (record *Pin
-  access of a turned SRAM*). The SRAMs are still turned, so the address
-  drivers stand far from the pins (`sram_pin_slew`).
-- The SRAM read word is registered beside the macro, so the read path meets
-  setup, and the trigger-to-beat latency is 9 cycles. The worst setup paths
-  are now the warp adder (base, -0.159 ns) and `rst_n` to `stripe_tready`
-  (narrow, -0.153 ns), after diodes that no timing repair follows.
-- Antenna: the ECO repairs on the routed wires in three rounds, 206 to 19
-  nets (base) and 154 to 31 (narrow). Each round reroutes the whole block.
-- Clocks: port skew and clock slew at tt fail on both outlines (0.941 ns and
-  423 ps on the base), worse than release 1.0. The clock slew misses sit at
-  the read capture registers fixed in the read channels. Why the port
-  registers come early has not been traced.
+- Port skew now passes on both outlines (0.480 ns base, 0.492 ns narrow,
+  against 0.941 ns and 1.000 ns in release 1.1). The tree cuts only leaf
+  nets, moves far clock buffers to their sinks and delays early
+  port-register leaves (record *Clock tree balance on the release 1.1
+  placement*).
+- Clock slew at tt got worse (464 ps, 162 pins on the base): a moved trunk
+  net that also drives registers, dummy loads of the tree builder left in
+  the spine, and SRAM clock nets in row-free channels that carry antenna
+  diodes.
+- The ECO's last antenna round left the detailed router unconverged (20
+  violations base, 47 narrow), which gave 1 router and 1 deck marker on the
+  base, and 40 router markers, 8 deck markers and 3 LVS shorts on the
+  narrow outline.
+- Setup: -0.291 ns on the base (`rst_n` into clock-gate enables near the
+  root), -0.043 ns on the narrow outline. Hold -0.045 and -0.083 ns at ff on
+  scan inputs.
+- Antenna 34 and 33 nets, after three repair rounds on the routed wires,
+  each of which reroutes the whole block.
+- The SRAMs are still turned, so their address drivers stand up to 439 um
+  from the pins (`sram_pin_slew`).
 - The narrow outline re-stitches its chains by location, so the frozen
   logic item fails on its scan inputs. Its pin check against the base
   passes.
-- `signoff run --release` was not run on release 1.1.
+- `signoff run --release` was not run on release 1.2.
 
 | item | state | figures from |
 |---|---|---|
 | specification, interface, design review | done; floorplan-change and read-register reviews added | `doc/` |
-| integration notes | written; figures of the second release build | `doc/integration.rst` |
-| RTL, reference model, testbench | done, `XBAR_REACH` 64, read word registered at the SRAM (commit 8990d20) | bench of release 1.1 |
-| bench, coverage, mutants, gate-level simulation, equivalence | pass | release 1.1 |
-| constraints for `func` and `shift` | sdc, constrained and exceptions pass | release 1.1 |
-| floorplan, power grid, placement | turned arrangement; placement, macros, grid and IR pass | release 1.1 |
+| integration notes | written; figures of release 1.2 | `doc/integration.rst` |
+| RTL, reference model, testbench | done, `XBAR_REACH` 64, read word registered at the SRAM (commit 8990d20) | bench of release 1.2 |
+| bench, coverage, mutants, gate-level simulation, equivalence | pass | release 1.2 |
+| constraints for `func` and `shift` | sdc, constrained and exceptions pass | release 1.2 |
+| floorplan, power grid, placement | turned arrangement; placement, macros, grid and IR pass | release 1.2 |
 | unturned 3 x 3 floorplan | tried; global route overflows (23,295 to 38,320 edges); scripts kept in commit 8c779e9 | record *Unturned SRAM floorplan of the base outline* |
-| scan chains stitched by placement | 7 chains of 990 to 991 flops on `core_clk`, one of 83 on `reg_clk`; shift simulation on both final netlists passes | release 1.1 |
-| clock tree | gate branches balanced, long nets cut, port-register groups fed beside their leaf; port skew and clock slew open | release 1.1 |
-| global routing | no overflow | release 1.1 |
-| ECO stage | two repair rounds, a full reroute and three antenna rounds, in `make route` ahead of the fill cells | release 1.1 |
-| detailed routing, GDS, deck, LVS | clean on both outlines | release 1.1 |
-| hand-off views | written for both outlines from the renamed databases | release 1.1 |
+| scan chains stitched by placement | 7 chains of 990 to 991 flops on `core_clk`, one of 83 on `reg_clk`; shift simulation on both final netlists passes | release 1.2 |
+| clock tree | gate branches balanced, long leaf nets cut, far buffers moved to their sinks, early port leaves delayed; port skew passes, clock slew open | release 1.2 |
+| global routing | no overflow | release 1.2 |
+| ECO stage | two repair rounds, a full reroute and three antenna rounds, in `make route` ahead of the fill cells; the last reroute did not converge in release 1.2 | release 1.2 |
+| detailed routing, GDS, deck, LVS | clean on both outlines in release 1.1; 1 router and 1 deck marker (base), 40, 8 and 3 LVS shorts (narrow) in release 1.2 | release 1.1, release 1.2 |
+| hand-off views | written for both outlines | release 1.2 |
 | `make ci` from a clean checkout | passes | commit 08ccb73's CI files |
 | RTL freeze | declared at commit 3cae777; changed at 8990d20 with its reason | below |
 
@@ -83,33 +86,33 @@ check kept.
 
 ## Targets and results
 
-Release 1.1, commit 47eb6d2 with the nets renamed, both outlines (routed
-database, sign-off's own extraction; setup at ss 1.60 V 100 C, hold at tt
-and ff). Figures on paths through the SRAMs rest on the kit's typical-only
-view and are estimates.
+Release 1.2, build of commit 57a4c0a, both outlines (routed database,
+sign-off's own extraction; setup at ss 1.60 V 100 C, hold at tt and ff).
+Figures on paths through the SRAMs rest on the kit's typical-only view and
+are estimates.
 
 | target | specification | base | narrow |
 |---|---|---|---|
-| core clock, setup at ss | 13.333 ns | WNS -0.159 ns, 11 of 14,676 endpoints, warp adder | WNS -0.153 ns, 19 endpoints, `rst_n` to `stripe_tready` |
-| hold at tt and ff | 0.05 ns uncertainty | -0.038 ns at ff, 2 endpoints (a scan input) | -0.014 ns at ff, 1 endpoint |
+| core clock, setup at ss | 13.333 ns | WNS -0.291 ns, 16 of 14,676 endpoints, `rst_n` to clock-gate enables | WNS -0.043 ns, 1 endpoint, warp |
+| hold at tt and ff | 0.05 ns uncertainty | -0.045 ns at ff, 2 endpoints (scan inputs) | -0.083 ns at ff, 2 endpoints (scan inputs) |
 | register-port clock | 40 ns, asynchronous | met; crossings pass | met; crossings pass |
 | scan shift | 25 MHz, 8 chains | shift mode met at ss; 8 chains flushed on the final netlist | the same |
-| clock port skew | 0.5 ns | 0.941 ns on `core_clk` at ss, 180 of 183 over | 1.000 ns, 183 over |
-| clock slew | 150 ps at tt | 423.1 ps, 52 pins | 376.9 ps, 34 pins |
-| slew and capacitance | Liberty and SDC limits | 276 slew and 19 capacitance misses at ss; 16 `wmask0` pins at tt and ff | 399 and 20 at ss; 17 and 16 `wmask0` pins |
-| routing, DRC, LVS | clean | 0 router, 0 deck, clean | 0, 0, clean |
-| antenna | clean | 19 nets | 31 nets |
+| clock port skew | 0.5 ns | 0.480 ns on `core_clk` at ss, pass | 0.492 ns, pass |
+| clock slew | 150 ps at tt | 464.2 ps, 162 pins | 398.6 ps, 185 pins |
+| slew and capacitance | Liberty and SDC limits | 388 slew and 19 capacitance misses at ss; 16 `wmask0` pins at tt and ff | 773 and 38 at ss; 16 `wmask0` pins |
+| routing, DRC, LVS | clean | 1 router, 1 deck marker, LVS clean | 40, 8, 3 shorts |
+| antenna | clean | 34 nets | 33 nets |
 | throughput | 8 cycles per line, 600 Mdot/s | 8 cycles per line, 600.02 Mdot/s | the same netlist |
 | trigger to first beat | at most 10 cycles | 9 cycles | the same netlist |
 | starting utilization | 42% | 42.05% of the placeable area | the same rows |
 | outline | about 1.6 : 1, die at most 4.10 mm2 | die 2572 x 1591 um, 4.092 mm2, core 1.63 : 1 | die 2495.44 x 1591 um, 3.970 mm2, 1.58 : 1 |
 | routing layers | signals met1 to met4, grid met4 and met5 | met1 to met4 | the same |
-| static IR drop | 3% per rail, SRAM at 10 mW | 0.75% (13.5 mV), fed at both ends of every met5 strap | 0.71% (12.7 mV) |
-| SRAM address pins | kit's 0.04 ns | 141 of 144 untied pins over at ss (worst 0.469 ns); drivers up to 439 um away | 141 over (worst 0.541 ns); up to 449 um |
-| planned size | 35,000 cells (limit 70,000) | 29,656 synthesized cells; 547,053 um2 of cells after routing | the same netlist; 551,893 um2 |
+| static IR drop | 3% per rail, SRAM at 10 mW | 0.74% (13.4 mV), fed at both ends of every met5 strap | 0.70% (12.6 mV) |
+| SRAM address pins | kit's 0.04 ns | 142 of 144 untied pins over at ss (worst 0.513 ns); drivers up to 439 um away | 140 over (worst 0.545 ns); up to 439 um |
+| planned size | 35,000 cells (limit 70,000) | 29,656 synthesized cells; 532,110 um2 of cells after routing | the same netlist; 535,477 um2 |
 | line and branch coverage | 90% | 99.5% and 98.3% | the same RTL |
 | mutants | 85%, 70% in control | 29 of 30, 18 of 20 | the same RTL |
-| power | | 133.05 mW at 75 MHz | 133.41 mW |
+| power | | 130.81 mW at 75 MHz | 131.09 mW |
 
 ## Use
 
