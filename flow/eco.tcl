@@ -182,6 +182,24 @@ for { set round 0 } { $round < 3 && [check_antennas] > 0 } { incr round } {
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 set_dont_touch $sram_nets
+
+# DETAILED ROUTE TO A CLEAN RESULT
+# Each antenna round's detailed route starts again from the whole block and
+# stops after its set passes. In release 1.2 the last one ended at 20 (base)
+# and 47 (narrow) violations, which reached sign-off. A detailed route on the
+# routed wires starts from those violations only (narrow: 45, then 6 after
+# six passes), so it runs again while any is left, at most four times.
+proc router_violations { report } {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+for { set round 0 } { $round < 4 && [router_violations $drc_report] > 0 } { incr round } {
+  puts "ECO detailed route again on [router_violations $drc_report] violations"
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
 
 # The extraction drops the router's patch wires, so none is run after
