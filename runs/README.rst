@@ -481,3 +481,12 @@ Rows after the tree use propagated clocks.
      - 0
      - 40 router; 8 deck
      - 535,477
+   * - router clean-up on the release 1.2 ECO databases (release 1.2)
+     - 7c32f3a
+     - GDS; sign-off's routing, drc, lvs and antenna only
+     -
+     -
+     -
+     - 0
+     - 0 router; 0 deck; LVS clean (both outlines)
+     -

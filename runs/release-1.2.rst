@@ -189,4 +189,28 @@ check passes on both, the narrow pin check passes, and the SRAM pin report
 fails (142 of 144 pins over the kit's 0.04 ns at ss on the base, drivers up
 to 438.6 um away). ``make views`` wrote every view of both outlines.
 
-Not run: ``signoff run --release`` on release 1.2.
+Router clean-up on the ECO databases
+------------------------------------
+
+A plain ``detailed_route`` on the routed wires, with the route stage's
+guides, starts from the remaining violations only (narrow: 45 in its first
+pass, 6 after six passes, 0 after a second call of twelve passes, 14
+minutes on eight threads; base: 0 after one call). Commit 7c32f3a adds that
+loop to the end of the ECO (at most four calls while violations are left).
+It was run by hand on copies of both ECO databases of release 1.2, and the
+final stages and sign-off's routing, drc, lvs and antenna checks were run
+on the result::
+
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  antenna      0 of 1 items passed (base 34 nets, narrow 33 nets)
+
+on both outlines. The other checks were not run on these copies, so their
+timing and electrical figures after the extra routes are not measured. The
+first merge of the copied build lost every standard cell from the GDS,
+because the copied ``klayout.lyt`` found its LEFs relative to the old build
+folder. It was written again before the merge that sign-off read.
+
+Not run: ``signoff run --release`` on release 1.2, and a ``make signoff``
+of commit 7c32f3a.

@@ -42,7 +42,10 @@ deck markers and LVS clean on both outlines, `SIGNOFF OPEN`.
 - The ECO's last antenna round left the detailed router unconverged (20
   violations base, 47 narrow), which gave 1 router and 1 deck marker on the
   base, and 40 router markers, 8 deck markers and 3 LVS shorts on the
-  narrow outline.
+  narrow outline. The ECO now routes again while violations are left
+  (commit 7c32f3a). Run by hand on copies of both release 1.2 ECO
+  databases, that gave routing, the deck and LVS passing on both outlines;
+  no full build of that commit has run yet.
 - Setup: -0.291 ns on the base (`rst_n` into clock-gate enables near the
   root), -0.043 ns on the narrow outline. Hold -0.045 and -0.083 ns at ff on
   scan inputs.
