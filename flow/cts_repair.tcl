@@ -312,8 +312,26 @@ puts "long clock nets: $split_count buffers added, $parallel_count of them besid
 # of slew at tt. A clock buffer more than 100 um from the middle of its sinks
 # moves to the free site nearest that middle, and the feed wire takes the
 # distance instead.
+# A net that also feeds clock buffers stays where it is: in release 1.2 the
+# driver of such a net was moved 278 um toward its registers and its branch
+# buffers saw the whole wire. The tree builder's dummy loads (clkload*) count
+# for nothing in the middle and move with their driver, since one left behind
+# in the spine drew a 450 um wire.
+proc dummy_load { inst } {
+  if { ![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return 0
+    }
+  }
+  return 1
+}
+
 map_occupancy
 set moved_count 0
+set dummy_count 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 } {
     continue
@@ -322,17 +340,25 @@ foreach net [$block getNets] {
   set x 0
   set y 0
   set loads 0
+  set dummies {}
+  set branch 0
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
     if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
+      set driver $inst
+    } elseif { [dummy_load $inst] } {
+      lappend dummies $inst
     } else {
+      if { [regexp {__(clk)?(buf|inv|dlybuf)} [[$inst getMaster] getName]] } {
+        set branch 1
+      }
       lassign [center [$iterm getBBox]] pin_x pin_y
       incr x $pin_x
       incr y $pin_y
       incr loads
     }
   }
-  if { $driver eq "" || $loads == 0 || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]] } {
+  if { $driver eq "" || $loads == 0 || $branch || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]] } {
     continue
   }
   set x [expr { $x / $loads }]
@@ -354,8 +380,22 @@ foreach net [$block getNets] {
   occupy $site_y $site_x [expr { $site_x + $width }]
   puts [format "%s moved to its sinks from %.0f um" [$driver getName] [expr { $distance / double($units) }]]
   incr moved_count
+
+  foreach dummy $dummies {
+    set dummy_width [[$dummy getMaster] getWidth]
+    set site [free_site $site_x $site_y $dummy_width [expr { 60 * $units }]]
+    if { $site eq "" } {
+      puts "[$dummy getName] stays, no free site"
+      continue
+    }
+    lassign $site dummy_x dummy_y dummy_orient
+    $dummy setOrient $dummy_orient
+    $dummy setLocation $dummy_x $dummy_y
+    occupy $dummy_y $dummy_x [expr { $dummy_x + $dummy_width }]
+    incr dummy_count
+  }
 }
-puts "clock buffers moved to their sinks: $moved_count"
+puts "clock buffers moved to their sinks: $moved_count, with $dummy_count dummy loads"
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
