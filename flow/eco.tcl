@@ -1,4 +1,6 @@
+source [file join [file dirname [info script]] sites.tcl]
 set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 # PARASITICS FROM THE ROUTED WIRES
@@ -170,23 +172,97 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # ANTENNAS ON THE ROUTED WIRES
-# The reroute undoes part of the repair after global routing (release 1.0:
-# 264 nets). Diodes go on the routed nets here and only those nets are
-# routed again, as in the stock flow after detailed routing. The SRAM pin
-# nets are released for it, as in route.tcl.
+# repair_antennas routes the whole block again after each round, since its
+# incremental global route drops every routed wire. In release 1.2 each round
+# restarted the detailed router from 9,000 to 15,000 violations, undid part of
+# the timing repair above (+0.125 ns here, -0.291 ns at sign-off) and left 34
+# nets. Diodes are therefore placed here beside each gate pin that
+# check_antennas lists, and only their nets lose their wires and are routed
+# again.
+# One diode_2 takes a met1 to met4 limit from 400 to about 2,770 and adds its
+# own gate area, so a pin without diffusion gets one, and a pin that already
+# has some gets about as many more as its ratio is over its limit.
+proc antenna_pins { report } {
+  set pins [dict create]
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { [regexp {^Net (\S+)} $line -> net] } {
+      continue
+    }
+    if { [regexp {^  (\S+)/([^/\s]+) \(\S+\)} $line -> inst pin] } {
+      continue
+    }
+    if { [regexp {^\s+(PAR|CAR): +([0-9.]+)\* +Ratio: +([0-9.]+)} $line -> kind value limit] } {
+      set key $inst/$pin
+      set count [expr { $limit <= 400 && $value < 2500 ? 1 : min(8, max(2, int(ceil($value / $limit)) + 1)) }]
+      if { ![dict exists $pins $key] || [lindex [dict get $pins $key] 3] < $count } {
+        dict set pins $key [list $net $inst $pin $count]
+      }
+    }
+  }
+  close $file
+  return $pins
+}
+
 set sram_nets [get_nets -quiet {sram_address_* sram_control_* sram_tie_*}]
 unset_dont_touch $sram_nets
-for { set round 0 } { $round < 3 && [check_antennas] > 0 } { incr round } {
-  repair_antennas -ratio_margin 10
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diode_count 0
+set antenna_report $::env(REPORTS_DIR)/5_3_eco_antennas.log
+for { set round 0 } { $round < 4 && [check_antennas -report_file $antenna_report] > 0 } { incr round } {
+  global_route -start_incremental
+  map_occupancy
+  set nets [dict create]
+  set placed 0
+  set missed 0
+  dict for { key entry } [antenna_pins $antenna_report] {
+    lassign $entry net_name inst_name pin_name count
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if { $net eq "NULL" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" } {
+      puts "ECO antenna pin $key of $net_name not found"
+      incr missed
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    lassign [center [$iterm getBBox]] x y
+    for { set i 0 } { $i < $count } { incr i } {
+      set site [free_site $x $y [$diode_master getWidth] [expr { 40 * $units }]]
+      if { $site eq "" } {
+        incr missed
+        break
+      }
+      lassign $site site_x site_y orient
+      set diode [odb::dbInst_create $block $diode_master eco_diode_$diode_count]
+      $diode setOrient $orient
+      $diode setLocation $site_x $site_y
+      $diode setPlacementStatus PLACED
+      occupy $site_y $site_x [expr { $site_x + [$diode_master getWidth] }]
+      [$diode findITerm DIODE] connect $net
+      incr diode_count
+      incr placed
+    }
+    dict set nets $net_name $net
+  }
+  dict for { name net } $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_connect
+  puts "ECO antenna round $round: $placed diodes on [dict size $nets] nets, $missed pins without a free site"
+  pin_access
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 set_dont_touch $sram_nets
 
 # DETAILED ROUTE TO A CLEAN RESULT
-# Each antenna round's detailed route starts again from the whole block and
-# stops after its set passes. In release 1.2 the last one ended at 20 (base)
-# and 47 (narrow) violations, which reached sign-off. A detailed route on the
+# Each detailed route above stops after its set passes. In release 1.2 the
+# last one ended at 20 (base) and 47 (narrow) violations, which reached
+# sign-off. A detailed route on the
 # routed wires starts from those violations only (narrow: 45, then 6 after
 # six passes), so it runs again while any is left, at most four times.
 proc router_violations { report } {
