@@ -172,13 +172,14 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # ANTENNAS ON THE ROUTED WIRES
-# repair_antennas routes the whole block again after each round, since its
-# incremental global route drops every routed wire. In release 1.2 each round
-# restarted the detailed router from 9,000 to 15,000 violations, undid part of
-# the timing repair above (+0.125 ns here, -0.291 ns at sign-off) and left 34
-# nets. Diodes are therefore placed here beside each gate pin that
-# check_antennas lists, and only their nets lose their wires and are routed
-# again.
+# repair_antennas routes its nets globally again, incrementally, and that
+# drops every routed wire, so each round ran the detailed router over the
+# whole block. In release 1.2 each round restarted from 9,000 to 15,000
+# router violations, undid part of the timing repair above (+0.125 ns here,
+# -0.291 ns at sign-off) and left 34 nets. Diodes are therefore placed here
+# beside each gate pin that check_antennas lists, only their nets lose their
+# wires, and the detailed router routes them on their existing guides while
+# every other wire stays.
 # One diode_2 takes a met1 to met4 limit from 400 to about 2,770 and adds its
 # own gate area, so a pin without diffusion gets one, and a pin that already
 # has some gets about as many more as its ratio is over its limit.
@@ -210,7 +211,6 @@ set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diode_count 0
 set antenna_report $::env(REPORTS_DIR)/5_3_eco_antennas.log
 for { set round 0 } { $round < 4 && [check_antennas -report_file $antenna_report] > 0 } { incr round } {
-  global_route -start_incremental
   map_occupancy
   set nets [dict create]
   set placed 0
@@ -252,8 +252,6 @@ for { set round 0 } { $round < 4 && [check_antennas -report_file $antenna_report
   }
   global_connect
   puts "ECO antenna round $round: $placed diodes on [dict size $nets] nets, $missed pins without a free site"
-  pin_access
-  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
