@@ -90,10 +90,12 @@ placement*).
 
 In release 1.2 port skew passed on both outlines (0.480 ns and 0.492 ns at
 ss), but clock slew at tt rose to 464 ps (record *Release 1.2 build of both
-outlines*). The move also took drivers of nets that feed both buffers and
-registers, such as ``clknet_2_2_0_crossbar.word_clk`` (278 um), and it left
-the tree builder's dummy loads (``clkload*``) where they were, up to 450 um
-from a moved leaf buffer. Both are open.
+outlines*). The move had also taken drivers of nets that feed both buffers
+and registers, such as ``clknet_2_2_0_crossbar.word_clk`` (278 um), and it
+left the tree builder's dummy loads (``clkload*``) where they were, up to
+450 um from a moved leaf buffer. A driver whose net feeds another clock
+buffer is now left in place, and the dummy loads are left out of the middle
+and moved with their driver.
 
 After the tree, ``cts_repair.tcl`` sets ``::clock_tree_built``, reads the
 functional constraints again so that the port delays follow the tree, and
@@ -191,7 +193,7 @@ fill cells:
 - Parasitics are extracted with the kit's OpenRCX rules, max for the slow
   corner and min for the fast one, with the cut resistances of the kit's
   technology LEF, which the platform's copy lacks.
-- ``repair_design`` (slew margin 40%, capacitance margin 20%) and
+- ``repair_design`` (slew and capacitance margins of 10%) and
   ``repair_timing`` (setup margin 0.25 ns, hold margin 0.15 ns) run with the
   sequential cells and the platform's dont-use cells held out, so registers
   and clock wires stay as routed. A second ``repair_design`` on placement
@@ -200,16 +202,25 @@ fill cells:
 - The nets of new and resized cells lose their wires, the detailed router's
   pin access is run for the new cells, those nets are routed globally again,
   incrementally, and the detailed router runs.
-- Antennas are repaired on the routed wires, up to three rounds, each
-  followed by the detailed router.
+- Antennas are repaired on the routed wires in up to four rounds. Each
+  round places diodes (``diode_2``) at free sites within 40 um of every gate
+  pin that ``check_antennas`` lists, one for a pin without diffusion and
+  more for a pin that has some, takes the wires off those nets only and runs
+  the detailed router, which routes them on their existing guides.
+- While the router's report lists violations, the detailed router runs
+  again on the routed wires, at most four times.
 
 The margins cover what the reroute and the diodes take afterwards: release
 1.1 repaired to +0.052 ns here with margins of 0.05 ns and 10%, and sign-off
 then read -0.159 ns and 276 pins over the slew limit at ss. No extraction
 follows the last detailed route, since the extraction drops the router's
-patch wires. Each incremental global route in this stage drops every routed
-wire, so each detailed route starts again from the whole block (about 20
-minutes on eight threads).
+patch wires. The incremental global route after the repair drops every
+routed wire, so that detailed route starts again from the whole block
+(about 20 minutes on eight threads). Up to release 1.2 the antenna rounds
+used ``repair_antennas``, whose own incremental global route did the same
+in every round (three rounds in release 1.2, each from 9,000 to 15,000
+router violations, and 34 nets left); the diodes are now placed by the
+script so that the other wires stay.
 
 The record *ECO stage and clock-net cuts, trials on the second release
 build* gives the faults met on the way.
