@@ -98,6 +98,7 @@ module reg_port (
   logic captured;
   logic capture;
   logic serve;
+  logic perform;
   logic write_captured;
 
   sync_2ff #(
@@ -121,6 +122,11 @@ module reg_port (
   // A request is served only at an edge where the core is out of reset and is not entering it.
   assign capture = request_seen && !cross_ack && !captured;
   assign serve = captured && core_pin_reset_n && core_reset_n;
+
+  // The write strobe leaves the reset pin out, since through it the pin reached the register clock-gate
+  // enables too late. A write at the first edge that samples rst_n low is cleared by the core reset at the
+  // next edge, and the request, not yet served, is written again once the reset ends.
+  assign perform = captured && core_reset_n;
 
   always_ff @(posedge core_clk) begin
     if (capture) begin
@@ -151,6 +157,6 @@ module reg_port (
       read_hold <= write_captured ? 32'd0 : core_rdata;
   end
 
-  assign core_write = serve && write_captured;
+  assign core_write = perform && write_captured;
 
 endmodule
