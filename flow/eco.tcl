@@ -187,15 +187,18 @@ proc antenna_pins { report } {
   set pins [dict create]
   set file [open $report]
   foreach line [split [read $file] \n] {
-    if { [regexp {^Net (\S+)} $line -> net] } {
+    if { [regexp {^Net: (\S+)} $line -> net] } {
       continue
     }
-    if { [regexp {^  (\S+)/([^/\s]+) \(\S+\)} $line -> inst pin] } {
+    if { [regexp {^\s+Pin: +(\S+)/([^/\s]+) \(} $line -> inst pin] } {
       continue
     }
-    if { [regexp {^\s+(PAR|CAR): +([0-9.]+)\* +Ratio: +([0-9.]+)} $line -> kind value limit] } {
+    if { [regexp {area ratio: +([0-9.]+)} $line -> value] } {
+      continue
+    }
+    if { [regexp {Required ratio: +([0-9.]+) .*\(VIOLATED\)} $line -> limit] } {
       set key $inst/$pin
-      set count [expr { $limit <= 400 && $value < 2500 ? 1 : min(8, max(2, int(ceil($value / $limit)) + 1)) }]
+      set count [expr { $limit <= 400 && $value < 2500 ? 1 : min(8, max(2, int(ceil($value / max($limit, 1.0))) + 1)) }]
       if { ![dict exists $pins $key] || [lindex [dict get $pins $key] 3] < $count } {
         dict set pins $key [list $net $inst $pin $count]
       }
@@ -221,6 +224,11 @@ for { set round 0 } { $round < 4 && [check_antennas -report_file $antenna_report
     set inst [$block findInst $inst_name]
     if { $net eq "NULL" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" } {
       puts "ECO antenna pin $key of $net_name not found"
+      incr missed
+      continue
+    }
+    if { [$net isDoNotTouch] } {
+      puts "ECO antenna pin $key left, $net_name is dont_touch"
       incr missed
       continue
     }
