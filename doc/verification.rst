@@ -64,10 +64,18 @@ served before that edge. When the two orders give different beats, the model
 keeps both until the slot's beats show which one the design took. This is how
 the register run tests writes that meet a commit or a warp load. A ``FAULT``
 write of 1 that meets a pulse of the same bit leaves that bit open until the
-next read. A write that meets a core reset may land before the reset or after
-it, so the next read may return either value, unless ``reg_ack`` was seen
-while the core was still in reset. A write cut by ``reg_rst_n`` is treated in
-the same way.
+next read.
+
+A write that a core reset meets at or before its serving edge must be
+acknowledged after the reset and written once then. A write served before
+the reset is undone by it. The serving edge cannot be placed from the port,
+so the port reset run places it by moving a ``COMMIT`` against a slot start,
+and expects each later request raised at the same clock phase to be served
+the same number of edges after it is raised. Where the edge is not placed, a
+write acknowledged while the core is still in reset was served before it,
+and one acknowledged later may have landed on either side, so the next read
+may return either value. A write cut by ``reg_rst_n`` is treated in the same
+way.
 
 Bench
 -----
@@ -86,8 +94,9 @@ simulated time. The last line is ``BENCH PASS`` or ``BENCH FAIL``, and every
 run with triggers prints ``FIGURE trigger_latency`` (the worst of the run).
 
 A ``COMMIT`` or ``WARP_LOAD`` is written only while no trigger can arrive
-before ``reg_ack``, except in the register run, so that the slot that applies
-it is known. A ``FLUSH`` is written only while the stripe and the triggers are
+before ``reg_ack``, so that the slot that applies it is known. The register
+run and the placing of the serving edge in the port reset run are the
+exceptions. A ``FLUSH`` is written only while the stripe and the triggers are
 stopped.
 
 Runs
@@ -144,7 +153,11 @@ Runs
      - ``reg_rst_n`` at each point of a read or a write, after the acknowledge
        and in the return phase, each followed by a request at once, with the
        core running throughout. Then ``rst_n`` inside a write, and while a
-       served write or ``COMMIT`` returns to zero.
+       served write or ``COMMIT`` returns to zero. Last, ``rst_n`` starts one
+       edge later each time, from four edges before the serving edge of a
+       write to three after it, with resets of 16 and 2 edges, for a
+       ``SELECT`` write, a ``CONTROL`` write and a ``FAULT`` write-1-to-clear.
+       Each write must be acknowledged once and read back exactly.
      - L4 (a), L4 (c)
    * - ``extremes``
      - 530 lines with delays of 1 and 511 lines, negative offsets, rate and
@@ -169,10 +182,14 @@ Not covered
   cannot be placed from the port and it changes which lines later triggers
   take.
 - The owed count is taken past 1,024 but not to its saturation at 65,535.
-- A request replayed after a core reset that falls between its service and
-  its ``reg_ack`` cannot be told from one served after the reset, so it is
-  caught only where the core half still sees the request once ``reg_ack`` is
-  high.
+- The ``rst_n`` sweep of the port reset run rests on a fixed serving latency
+  for requests raised at one clock phase, which the specification does not
+  state. A design that meets the specification with a latency that varies
+  would fail it.
+- Outside the ``rst_n`` sweep of the port reset run, a request replayed after
+  a core reset that falls between its service and its ``reg_ack`` cannot be
+  told from one served after the reset. There it is caught only where the
+  core half still sees the request once ``reg_ack`` is high.
 
 Surviving mutants
 -----------------

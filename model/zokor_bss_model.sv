@@ -180,6 +180,9 @@ package zokor_bss_model_pkg;
     bit [31:0] request_data = '0;
     bit request_applied = 0;
     bit request_saw_reset = 0;
+    longint request_reset_edge = 0; // first edge that sampled rst_n low in the request
+    longint request_first_serve = 0; // first edge that can serve the request, after reg_req is registered
+    bit request_serve_placed = 0; // the bench has placed the serving edge at request_first_serve
     bit request_saw_trigger = 0;
     bit request_saw_transfer = 0;
     bit [4:0] request_pulses = '0;
@@ -439,6 +442,9 @@ package zokor_bss_model_pkg;
       request_data = value;
       request_applied = 0;
       request_saw_reset = 0;
+      request_reset_edge = 0;
+      request_first_serve = edge_index + 1;
+      request_serve_placed = 0;
       request_saw_trigger = 0;
       request_saw_transfer = 0;
       request_pulses = '0;
@@ -449,6 +455,12 @@ package zokor_bss_model_pkg;
           foreach (history[i]) candidates.push_back(snapshot_value(history[i], address));
         candidates.push_back(register_value(address));
       end
+    endfunction
+
+    // Called by the bench when it has placed the serving edge of the request in flight.
+    function void place_serve(longint serve_edge);
+      request_first_serve = serve_edge;
+      request_serve_placed = 1;
     endfunction
 
     function void request_finish(bit [31:0] rdata);
@@ -508,13 +520,25 @@ package zokor_bss_model_pkg;
       bit [31:0] value;
       address = request_address;
       value = request_data;
-      // A request waits while rst_n is low, so one acknowledged in reset was served before it and
-      // the reset has already undone it. One acknowledged later may have been served on either side.
+      // A request waits while rst_n is low. One that the reset met before its serving edge is written
+      // once after the reset, and one served before the reset has been undone by it.
       if (request_saw_reset) begin
-        if (in_reset) return;
-        if (is_shadow(address)) either_value[int'(address)] = masked_value(address, value);
-        else if (address == ADDR_CONTROL || address == ADDR_FAULT) bench_fail("a CONTROL or FAULT write crossed a core reset");
-        return;
+        if (request_reset_edge <= request_first_serve) begin
+          if (in_reset) begin
+            fail($sformatf("reg_ack for %s came in a core reset that began at edge %0d, before the write could be served",
+                           register_name(address), request_reset_edge));
+            return;
+          end
+        end else if (in_reset || request_serve_placed) begin
+          return;
+        end else begin
+          // Acknowledged after the reset with its serving edge unknown, the write may have been served
+          // on either side of the reset. Both are allowed, so the next read of a shadow register may
+          // return either value. The bench drives no such CONTROL or FAULT write.
+          if (is_shadow(address)) either_value[int'(address)] = masked_value(address, value);
+          else if (address == ADDR_CONTROL || address == ADDR_FAULT) bench_fail("a CONTROL or FAULT write crossed a core reset");
+          return;
+        end
       end
       if (request_applied) return;
       if (address == ADDR_CONTROL && value[2] && (request_saw_trigger || request_saw_transfer))
@@ -869,7 +893,11 @@ package zokor_bss_model_pkg;
           reset_edges = 0;
           tlast_clear_edge = edge_index + 2;
           clear_state();
-          if (request_active) request_saw_reset = 1;
+          if (request_active && !request_saw_reset) begin
+            request_saw_reset = 1;
+            request_reset_edge = edge_index;
+            request_pulses = '0;
+          end
         end else begin
           reset_edges++;
           if (reset_edges >= 2) armed = 1;

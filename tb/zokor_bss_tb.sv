@@ -193,6 +193,7 @@ module zokor_bss_tb;
   bit req_before = 1'b0;
   bit reset_before = 1'b0;
   bit port_armed = 1'b0;
+  int ack_count = 0; // rising edges of reg_ack
   int port_reset_edges = 0;
   int port_phase = 0;
   bit port_write = 1'b0;
@@ -210,6 +211,7 @@ module zokor_bss_tb;
     reg_edge_index++;
     ack_now = reg_ack;
     rdata_now = reg_rdata;
+    if (ack_now && !ack_before) ack_count++;
 
     // handshake checks
     if (!reset_before) begin
@@ -1038,8 +1040,12 @@ module zokor_bss_tb;
 
   // PORT RESET RUN
   task automatic test_port_reset();
+    int reset_lengths [2] = '{16, 2};
     longint start;
     longint cut;
+    int serve_offset;
+    int first_offset;
+    int trial;
 
     write_delays_random(16, 16 * 10 + 15);
     commit(CONTROL_COMMIT);
@@ -1120,6 +1126,70 @@ module zokor_bss_tb;
       wait_edges(40);
       check_register(ADDR_CONTROL);
       check_register(ADDR_SELECT + 12'(7 + variant));
+    end
+
+    // serving edge of a write
+    // The port cannot place the serving edge, so a COMMIT is first moved against a slot start, which
+    // applies it only if it was served at the trigger's edge or before. A request raised at the same
+    // clock phase is then expected to be served the same number of edges after it is raised.
+    serve_offset = 0;
+    for (int offset = 1; offset <= 16 && serve_offset == 0; offset++) begin
+      longint raised;
+      bit [31:0] control;
+      write_register(ADDR_DELAY + 12'd17, 32'(16 * 2 + offset));
+      start_request(1'b1, ADDR_CONTROL, CONTROL_COMMIT);
+      wait_request_raised();
+      raised = core_edge_index;
+      trigger_at(raised + offset);
+      wait_request_done();
+      wait_settled();
+      read_register(ADDR_CONTROL, control);
+      if (control[0]) begin
+        trigger_at(core_edge_index + 4);
+        wait_settled();
+      end else begin
+        serve_offset = offset;
+      end
+    end
+    if (serve_offset == 0) bench_error("no slot start within 16 edges of reg_req applied a COMMIT");
+
+    // rst_n swept across a write
+    // Each reset starts one edge later, from four edges before the serving edge to three after it.
+    first_offset = (serve_offset > 4) ? serve_offset - 4 : 1;
+    trial = 0;
+    for (int kind = 0; kind < 3 && serve_offset > 0; kind++) begin
+      foreach (reset_lengths[l]) begin
+        for (int offset = first_offset; offset <= serve_offset + 3; offset++) begin
+          longint raised;
+          bit [11:0] address;
+          bit [31:0] data;
+          int acks;
+          if (kind == 0) begin
+            address = ADDR_SELECT + 12'd33;
+            data = 32'((model.reach / 2 + 1 + trial) % model.reach);
+          end else if (kind == 1) begin
+            address = ADDR_CONTROL;
+            data = CONTROL_COMMIT | CONTROL_WARP_LOAD;
+          end else begin
+            address = ADDR_FAULT;
+            data = 32'h1F;
+          end
+          trial++;
+          acks = ack_count;
+          start_request(1'b1, address, data);
+          wait_request_raised();
+          raised = core_edge_index;
+          model.place_serve(raised + serve_offset);
+          core_reset_from = raised + offset;
+          core_reset_until = raised + offset + reset_lengths[l];
+          wait_request_done();
+          wait_until_edge(core_reset_until + 16);
+          if (ack_count != acks + 1)
+            bench_error($sformatf("%0d reg_ack pulses for one write of %s with rst_n from edge %0d", ack_count - acks,
+                                  model.register_name(address), core_reset_from));
+          check_register(address);
+        end
+      end
     end
     check_status_registers();
     check_register(ADDR_ID);
