@@ -343,3 +343,45 @@ paths were worked through and found sound. Three faults were shown.
      - Updated with the change, the README and the open items with the
        release build.
      - reading of the three places
+
+Review of the register write strobe
+-----------------------------------
+
+The register write strobe no longer waits for the ``rst_n`` pin, only for
+the registered core reset, while the acknowledgement still waits for both.
+The change was reviewed against the specification's reset table and the
+RTL of every consumer of the register file, by cycle-by-cycle cases and a
+directed simulation of 96 writes and 24 reads at the edge that first
+samples ``rst_n`` low, compared edge by edge with the earlier RTL. The ports
+and every register matched from the next edge on. No fault was shown. Two
+findings were listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The bench had no case in which a captured request meets the first
+       edge that samples ``rst_n`` low: over all runs ``captured`` was 0 at
+       each of the 18 such edges, and the model accepted either value for a
+       write across a core reset.
+     - minor
+     - The port reset run sweeps the reset start one edge at a time across
+       the serving edge of three writes, and the model expects the exact
+       result.
+     - bench, ``port_reset`` run; it fails on a design whose
+       acknowledgement ignores the pin
+   * - W2
+     - The core reset term of the strobe is redundant for function, since
+       every edge that it blocks resets all consumers. A mutant that drops it
+       survives the bench.
+     - note
+     - None. The term keeps the strobe low while the core is in reset, and
+       costs no setup, since it comes from a register.
+     - sign-off's mutant run (the term was not drawn in the runs of this
+       change)
