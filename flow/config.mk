@@ -63,12 +63,6 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # POST_GLOBAL_PLACE_SKIP_IO_TCL. The chains are stitched after the timing
 # global placement instead.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-
-# The narrow outline first moves the register port cells that global
-# placement left in the read-channel strips into the spine (port_cells.tcl).
-ifeq ($(FLOW_VARIANT),narrow)
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_cells.tcl
-endif
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 
 # CLOCK TREE
