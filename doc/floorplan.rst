@@ -544,6 +544,31 @@ floorplan, so the fallback would start its logic well above 60% density and
 put the crossbar's wiring into a smaller region than the spine. It was not
 built.
 
+In release 1.3 the mouth overflowed again. The register write strobe change
+of that release gave a new netlist, and its narrow placement put 81 register
+port cells and the west pins' buffers in the strips, with 26 of them at the
+lower mouth of the upper channel. Global routing ended with 165 overflows
+there and at the upper mouth. The base of the same netlist routed without
+overflow, with 21 port cells in the strips. Four more runs on that narrow
+placement all overflowed (record *Release 1.3 build*):
+
+- 100 congestion iterations in place of 30 stopped at 255;
+- the tree script of release 1.2 gave 217, so the tree change was not the
+  cause;
+- moving the register port's cells from outside the spine rows into the
+  spine after global placement gave 1,717, because the pin buffers stayed in
+  the strips and every port net then crossed the channel twice;
+- moving the port's cells and its pin buffers into the spine before
+  legalization gave 2,262, spread over the middle channel and the west
+  read channels.
+
+So the placer's choice was the better one. We take the limit to be the track
+count through the two mouths of the west upper channel, which carry the
+write data, read data and addresses of two turned macros and whatever logic
+the strip holds. A wider west channel or unturned macros would address it.
+Neither was tried in release 1.3, so its narrow outline stops at global
+routing.
+
 Synthesis and timing at placement
 ---------------------------------
 
