@@ -22,8 +22,8 @@ a routed database* (ECO legalization), *Release 1.0 build of both outlines*
 one macro* (pin access), *Port-register clock groups, tree trials on the
 release 1.0 placement* (port groups), *Release 1.1 build of both
 outlines* (release 1.1) *Clock tree balance on the release 1.1
-placement* (tree balance) and *Release 1.2 build of both outlines*
-(release 1.2). Rows of the release records after global
+placement* (tree balance), *Release 1.2 build of both outlines*
+(release 1.2) and *Release 1.3 build* (release 1.3). Rows of the release records after global
 routing give sign-off's figures from the routed database, with its own
 extraction.
 Rows after the tree use propagated clocks.
@@ -489,4 +489,31 @@ Rows after the tree use propagated clocks.
      -
      - 0
      - 0 router; 0 deck; LVS clean (both outlines)
+     -
+   * - release 1.3, narrow (release 1.3)
+     - 5124d05
+     - global route, stopped with GRT-0116
+     -
+     -
+     -
+     - 165
+     -
+     -
+   * - release 1.3 narrow placement, port cells moved into the spine (release 1.3)
+     - 0feaaf6
+     - global route, stopped with GRT-0116
+     -
+     -
+     -
+     - 1,717
+     -
+     -
+   * - release 1.3 narrow placement, port cells and pin buffers moved before legalization (release 1.3)
+     - 35ad612 and a script not committed
+     - global route, stopped with GRT-0116
+     -
+     -
+     -
+     - 2,262
+     -
      -

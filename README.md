@@ -19,16 +19,27 @@ turned one is shown placed and globally routed in
 
 ## Status
 
-**Release 1.2, not signed off.** Release 1.2 is the build of commit 57a4c0a:
-`make signoff THREADS=15` from an empty `build/` at commit 26195ea, which
-stopped in the ECO stage of both outlines, continued in the same `build/`
-after commit 57a4c0a changed only the ECO script (run record *Release 1.2
-build of both outlines*). Every figure below comes from that build. Sign-off
-gives `SIGNOFF FAIL` on both outlines, because routing and the deck (and LVS
-on the narrow outline) regressed and are listed in `signoff/pending` only
-since that run. Release 1.1 (commit 47eb6d2, record *Release 1.1 build of
-both outlines*) remains the physically clean build: 0 router violations, 0
-deck markers and LVS clean on both outlines, `SIGNOFF OPEN`.
+**Release 1.2 is the last complete build; release 1.3 is not signed off.**
+Release 1.3 (`make signoff THREADS=15` from an empty `build/`, commit 5124d05
+with the ECO commits that followed, record *Release 1.3 build*) changed the
+RTL, the tree and the ECO's antenna rounds. Its narrow outline stopped at
+global routing with 165 overflows at the mouths of the west upper channel,
+and four more runs on that placement did not clear them. Its base outline was
+still in the ECO stage when this README was written, so the figures below
+are those of release 1.2 (commit 57a4c0a, record *Release 1.2 build of both
+outlines*), which gave `SIGNOFF FAIL` on both outlines.
+
+Changes since release 1.2, not yet measured by a finished sign-off:
+
+- RTL (commit 5124d05): the register write strobe no longer takes the
+  `rst_n` pin, which reached the clock-gate enables of the register file
+  too late (release 1.2: -0.291 ns at ss). The bench sweeps a reset across
+  the serving edge of a write (commit 5d8c3aa).
+- The tree leaves in place clock buffers whose nets feed other clock
+  buffers, and moves the tree builder's dummy loads with their driver.
+- The ECO places antenna diodes by script and reroutes only their nets.
+
+Release 1.2, for reference:
 
 - Port skew now passes on both outlines (0.480 ns base, 0.492 ns narrow,
   against 0.941 ns and 1.000 ns in release 1.1). The tree cuts only leaf
@@ -86,6 +97,12 @@ falling edge and the nibble multiplexer stood in the spine. The read word is
 now registered beside the macro and the nibble selected a cycle later, with
 the specification, interface note and model changed with it and every bench
 check kept.
+Commit 5124d05 changed it again for a reason from sign-off: release 1.2
+missed setup by 0.291 ns at ss from `rst_n` to the register file's
+clock-gate enables. The register write strobe now waits only for the
+registered core reset. The ports behave as the specification states, the
+design review has a section on the change, and the bench sweeps a reset
+across the serving edge of a write.
 
 ## Targets and results
 
