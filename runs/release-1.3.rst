@@ -81,7 +81,57 @@ release 1.2 remains its last routed build.
 Base outline
 ------------
 
-The base routed with no global-route overflow and reached the ECO stage. The
-ECO's first antenna round found 300 nets and placed 822 diodes, its second
-137 nets and 448 diodes. The build had not finished when this record was
-written.
+Flow figures of the base (logs of the build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.2
+     - release 1.3
+   * - tree: cut buffers, moved buffers (dummy loads moved)
+     - 25, 138
+     - 5, 52 (27)
+   * - tree: setup, total, hold
+     - -0.115 ns, -0.185 ns, +0.041 ns
+     - -0.096 ns, -0.224 ns, +0.039 ns
+   * - global route: overflow, antenna nets left
+     - 0, 12
+     - 0, 23
+   * - global route: setup after the diodes
+     - -0.702 ns
+     - -1.190 ns, -19.90 ns in all
+   * - detailed route: violations at its last pass, minutes
+     - 6, 29
+     - 0, 51 (with other runs on the machine)
+   * - ECO on extracted parasitics, before
+     - -0.954 ns, hold +0.011 ns
+     - -1.511 ns, -7.86 ns in all, hold +0.004 ns
+   * - ECO repaired
+     - +0.125 ns, hold +0.150 ns
+     - +0.019 ns, hold +0.150 ns, 1,196 hold buffers, 1,690 cells new or resized
+   * - ECO reroute: router violations at its last pass
+     - not recorded
+     - 26 (from 50,241)
+   * - ECO antenna rounds (nets, diodes)
+     - 198, 97, 47, then 34 nets (``repair_antennas``)
+     - 300 (822), 137 (448), 114 (372), 97 (314)
+   * - ECO detailed route after each antenna round, last pass
+     - 20 after the last round
+     - 84, 115, 125, 179
+   * - ECO clean-up routes on the routed wires
+     - not in that build
+     - 179, 198, 217, ... violations (not converging)
+
+The antenna rounds cost much less than before: each detailed route started
+from 1,800 to 7,700 violations, against 9,000 to 15,000, and took about 12
+minutes. But they converge slowly. Each round's diodes fixed about half of
+its nets, and the reroute of those nets broke the rule on others, so four
+rounds ended at 97 nets, against 34 in release 1.2. The router did not get
+the rerouted nets clean either: each round's route stopped after its eleven
+passes with 84 to 179 violations, and the clean-up routes on the routed wires
+went up, not down (179, 198, 217). In release 1.2 the same clean-up took 45
+violations to 0 on a copy of the ECO database, where the violations sat among
+the crossbar's column nets in the spine. Here they follow the rerouted
+antenna nets. Where they lie was not read before this record was written.
+
