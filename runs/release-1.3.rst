@@ -121,7 +121,7 @@ Flow figures of the base (logs of the build):
      - 84, 115, 125, 179
    * - ECO clean-up routes on the routed wires
      - not in that build
-     - 179, 198, 217, ... violations (not converging)
+     - 179, 198, 217, 236, then 255 violations; 92 antenna nets at the end
 
 The antenna rounds cost much less than before: each detailed route started
 from 1,800 to 7,700 violations, against 9,000 to 15,000, and took about 12
@@ -130,7 +130,8 @@ its nets, and the reroute of those nets broke the rule on others, so four
 rounds ended at 97 nets, against 34 in release 1.2. The router did not get
 the rerouted nets clean either: each round's route stopped after its eleven
 passes with 84 to 179 violations, and the clean-up routes on the routed wires
-went up, not down (179, 198, 217). In release 1.2 the same clean-up took 45
+went up, not down (179 to 255), and 92 nets still broke an antenna rule at
+the end of the stage. In release 1.2 the same clean-up took 45
 violations to 0 on a copy of the ECO database, where the violations sat among
 the crossbar's column nets in the spine. Here they follow the rerouted
 antenna nets. Where they lie was not read before this record was written.
