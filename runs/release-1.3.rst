@@ -119,6 +119,9 @@ Flow figures of the base (logs of the build):
    * - ECO detailed route after each antenna round, last pass
      - 20 after the last round
      - 84, 115, 125, 179
+   * - ECO stage, minutes
+     - 74
+     - 198 (four antenna rounds and four clean-up routes)
    * - ECO clean-up routes on the routed wires
      - not in that build
      - 179, 198, 217, 236, then 255 violations; 92 antenna nets at the end
