@@ -220,7 +220,10 @@ routed wire, so that detailed route starts again from the whole block
 used ``repair_antennas``, whose own incremental global route did the same
 in every round (three rounds in release 1.2, each from 9,000 to 15,000
 router violations, and 34 nets left); the diodes are now placed by the
-script so that the other wires stay.
+script so that the other wires stay. In the release 1.3 build the scripted
+rounds went from 300 to 97 nets and ended at 92, the router did not
+converge after them (255 violations), and the fill-cell step then failed its
+placement check on the 1,956 diodes (record *Release 1.3 build*).
 
 The record *ECO stage and clock-net cuts, trials on the second release
 build* gives the faults met on the way.

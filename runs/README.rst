@@ -517,3 +517,12 @@ Rows after the tree use propagated clocks.
      - 2,262
      -
      -
+   * - release 1.3, base (release 1.3)
+     - 35ad612
+     - ECO, then the fill-cell step stopped with DPL-0033
+     - -1.511 before the ECO, +0.019 after its repair (extracted, in the flow)
+     - -7.859 before the ECO
+     - +0.150 after the ECO repair
+     - 0
+     - 255 router violations at the end of the ECO
+     -

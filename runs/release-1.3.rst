@@ -3,11 +3,13 @@ Release 1.3 build
 
 Run: ``make signoff THREADS=15`` from an empty ``build/`` in a checkout of
 commit 5124d05, both outlines side by side on eight threads each. The ECO
-script was changed twice while the base was routed (commits 679f47b and
-c0c34ab, the antenna rounds), before its ECO stage began, and the checkout
-was moved with each change. No input of an earlier stage changed, so the
-base build equals one of commit 35ad612, whose flow files are the same. The
-narrow outline stopped at global routing.
+script was changed once while the base was routed (commit c0c34ab, the
+reading of the antenna report), before its ECO stage began, and the checkout
+was moved with the change. No input of an earlier stage changed, so the base
+build equals one of commit 35ad612, whose flow files for the base are the
+same. The base stopped at the fill-cell step after the ECO, and the narrow
+outline at global routing. Other runs (trials and a CI run) shared the
+machine during the build, so its stage times are longer than release 1.2's.
 
 What changed since release 1.2
 ------------------------------
@@ -81,6 +83,21 @@ release 1.2 remains its last routed build.
 Base outline
 ------------
 
+The base routed with no global-route overflow and went through the ECO
+stage, but the fill-cell step that follows it stopped::
+
+    [INFO DPL-0001] Placed 85218 filler instances.
+    [WARNING DPL-0005] Overlap check failed (1956).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+1,956 is exactly the number of diodes that the ECO's antenna rounds placed
+(822, 448, 372 and 314), so the scripted diodes are taken as overlapping. On
+the base global route the same step placed 78 diodes and ``check_placement``
+passed, so the fault shows only with the fill cells or after the reroutes.
+Its cause was not found in this build. The base of release 1.3 therefore has
+no final database, no sign-off and no views, and the figures below, from the
+build's logs, are its only ones.
+
 Flow figures of the base (logs of the build):
 
 .. list-table::
@@ -139,3 +156,21 @@ violations to 0 on a copy of the ECO database, where the violations sat among
 the crossbar's column nets in the spine. Here they follow the rerouted
 antenna nets. Where they lie was not read before this record was written.
 
+
+What follows
+------------
+
+- The scripted diodes must pass ``check_placement`` with the fill cells, or
+  go back to ``repair_antennas`` with a stop once a round no longer
+  converges. Release 1.2's order, with the router clean-up of commit
+  7c32f3a, is the best measured result so far.
+- The setup repair in the ECO reached only +0.019 ns against its 0.25 ns
+  margin (-1.511 ns before it), and what sign-off would read was not
+  measured.
+- The narrow outline needs a floorplan change at the west upper channel.
+
+Not run: sign-off, the project's final checks and the views of either
+outline, and ``signoff run --release``. CI (``.ci/run``) was run once on a
+clean checkout of commit f2a4bae and passed (bench, coverage, mutants, the
+early sign-off and floorplan checks of both outlines, the four-state checks
+and the narrow pin check).

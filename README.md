@@ -24,9 +24,12 @@ Release 1.3 (`make signoff THREADS=15` from an empty `build/`, commit 5124d05
 with the ECO commits that followed, record *Release 1.3 build*) changed the
 RTL, the tree and the ECO's antenna rounds. Its narrow outline stopped at
 global routing with 165 overflows at the mouths of the west upper channel,
-and four more runs on that placement did not clear them. Its base outline was
-still in the ECO stage when this README was written, so the figures below
-are those of release 1.2 (commit 57a4c0a, record *Release 1.2 build of both
+and four more runs on that placement did not clear them. Its base outline
+went through the ECO stage, which ended with 255 router violations and 92
+antenna nets, and then stopped at the fill-cell step (DPL-0033), because the
+1,956 diodes that the ECO's new scripted antenna rounds placed failed the
+placement check. Neither outline of release 1.3 has a final database or a
+sign-off, so the figures below are those of release 1.2 (commit 57a4c0a, record *Release 1.2 build of both
 outlines*), which gave `SIGNOFF FAIL` on both outlines.
 
 Changes since release 1.2, not yet measured by a finished sign-off:
@@ -37,7 +40,12 @@ Changes since release 1.2, not yet measured by a finished sign-off:
   the serving edge of a write (commit 5d8c3aa).
 - The tree leaves in place clock buffers whose nets feed other clock
   buffers, and moves the tree builder's dummy loads with their driver.
-- The ECO places antenna diodes by script and reroutes only their nets.
+- The ECO places antenna diodes by script and reroutes only their nets. Each
+  round now costs about 12 minutes in place of 20, but four rounds left 92
+  nets (release 1.2: 34), the router did not converge after them, and the
+  diodes fail the placement check of the fill-cell step. That is the first
+  fault to fix.
+- CI (`.ci/run`) passed on a clean checkout of commit f2a4bae.
 
 Release 1.2, for reference:
 
