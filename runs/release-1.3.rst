@@ -94,7 +94,12 @@ stage, but the fill-cell step that follows it stopped::
 (822, 448, 372 and 314), so the scripted diodes are taken as overlapping. On
 the base global route the same step placed 78 diodes and ``check_placement``
 passed, so the fault shows only with the fill cells or after the reroutes.
-Its cause was not found in this build. The base of release 1.3 therefore has
+Its cause was not found. Afterwards 217 diodes were placed the same way on a
+copy of the routed base database (one beside every 150th cell, by the
+ECO's site search), with and without a ``detailed_placement`` before them,
+and ``check_placement`` passed before and after ``filler_placement``. What
+differs in the ECO (diodes on nets, up to eight beside one pin, the
+reroutes between rounds) was not tried. The base of release 1.3 therefore has
 no final database, no sign-off and no views, and the figures below, from the
 build's logs, are its only ones.
 
