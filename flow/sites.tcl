@@ -33,6 +33,8 @@ proc occupy { y x0 x1 } {
   dict lappend ::occupied $y [list $x0 $x1]
 }
 
+# A tie cell keeps one free site (0.46 um) on each side (padding.tcl), so its span
+# counts that wide.
 proc map_occupancy {} {
   set ::occupied [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -40,7 +42,8 @@ proc map_occupancy {} {
       continue
     }
     set box [$inst getBBox]
-    occupy [$box yMin] [$box xMin] [$box xMax]
+    set pad [expr { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? 460 : 0 }]
+    occupy [$box yMin] [expr { [$box xMin] - $pad }] [expr { [$box xMax] + $pad }]
   }
 }
 
