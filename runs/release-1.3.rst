@@ -97,9 +97,14 @@ passed, so the fault shows only with the fill cells or after the reroutes.
 Its cause was not found. Afterwards 217 diodes were placed the same way on a
 copy of the routed base database (one beside every 150th cell, by the
 ECO's site search), with and without a ``detailed_placement`` before them,
-and ``check_placement`` passed before and after ``filler_placement``. What
-differs in the ECO (diodes on nets, up to eight beside one pin, the
-reroutes between rounds) was not tried. The base of release 1.3 therefore has
+and ``check_placement`` passed before and after ``filler_placement``. The
+ECO's own first round was then run on that copy without its detailed route:
+203 nets, 589 diodes, and ``check_placement`` failed on 4 padding misses,
+diodes beside a ``conb_1``, whose one free site on each side the site search
+did not keep. Commit b31d822 counts that site as taken, and with it the same
+round passed the check before and after the fill cells. The overlap of all
+1,956 diodes did not reproduce, so its cause lies in what this copy left out
+(the detailed routes between rounds, the later rounds) and is still open. The base of release 1.3 therefore has
 no final database, no sign-off and no views, and the figures below, from the
 build's logs, are its only ones.
 
