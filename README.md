@@ -29,8 +29,8 @@ went through the ECO stage, which ended with 255 router violations and 92
 antenna nets, and then stopped at the fill-cell step (DPL-0033), because the
 1,956 diodes that the ECO's new scripted antenna rounds placed failed the
 placement check. Neither outline of release 1.3 has a final database or a
-sign-off, so the figures below are those of release 1.2 (commit 57a4c0a, record *Release 1.2 build of both
-outlines*), which gave `SIGNOFF FAIL` on both outlines.
+sign-off, so the figures below are those of release 1.2 (commit 57a4c0a,
+record *Release 1.2 build of both outlines*), which gave `SIGNOFF FAIL` on both outlines.
 
 Changes since release 1.2, not yet measured by a finished sign-off:
 
@@ -81,7 +81,7 @@ Release 1.2, for reference:
 |---|---|---|
 | specification, interface, design review | done; floorplan-change and read-register reviews added | `doc/` |
 | integration notes | written; figures of release 1.2 | `doc/integration.rst` |
-| RTL, reference model, testbench | done, `XBAR_REACH` 64, read word registered at the SRAM (commit 8990d20) | bench of release 1.2 |
+| RTL, reference model, testbench | done, `XBAR_REACH` 64, read word registered at the SRAM (commit 8990d20), write strobe without the `rst_n` pin (commit 5124d05) | CI run of commit f2a4bae |
 | bench, coverage, mutants, gate-level simulation, equivalence | pass | release 1.2 |
 | constraints for `func` and `shift` | sdc, constrained and exceptions pass | release 1.2 |
 | floorplan, power grid, placement | turned arrangement; placement, macros, grid and IR pass | release 1.2 |
@@ -93,7 +93,7 @@ Release 1.2, for reference:
 | detailed routing, GDS, deck, LVS | clean on both outlines in release 1.1; 1 router and 1 deck marker (base), 40, 8 and 3 LVS shorts (narrow) in release 1.2 | release 1.1, release 1.2 |
 | hand-off views | written for both outlines | release 1.2 |
 | `make ci` from a clean checkout | passes | commit 08ccb73's CI files |
-| RTL freeze | declared at commit 3cae777; changed at 8990d20 with its reason | below |
+| RTL freeze | declared at commit 3cae777; changed at 8990d20 and 5124d05 with their reasons | below |
 
 The block is one flat level, so there is no hierarchy to time flat: sign-off
 times the whole block at once.
