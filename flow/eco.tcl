@@ -1,6 +1,4 @@
-source [file join [file dirname [info script]] sites.tcl]
 set block [ord::get_db_block]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 # PARASITICS FROM THE ROUTED WIRES
@@ -172,94 +170,19 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # ANTENNAS ON THE ROUTED WIRES
-# repair_antennas routes its nets globally again, incrementally, and that
-# drops every routed wire, so each round ran the detailed router over the
-# whole block. In release 1.2 each round restarted from 9,000 to 15,000
-# router violations, undid part of the timing repair above (+0.125 ns here,
-# -0.291 ns at sign-off) and left 34 nets. Diodes are therefore placed here
-# beside each gate pin that check_antennas lists, only their nets lose their
-# wires, and the detailed router routes them on their existing guides while
-# every other wire stays.
-# One diode_2 takes a met1 to met4 limit from 400 to about 2,770 and adds its
-# own gate area, so a pin without diffusion gets one, and a pin that already
-# has some gets about as many more as its ratio is over its limit.
-proc antenna_pins { report } {
-  set pins [dict create]
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if { [regexp {^Net: (\S+)} $line -> net] } {
-      continue
-    }
-    if { [regexp {^\s+Pin: +(\S+)/([^/\s]+) \(} $line -> inst pin] } {
-      continue
-    }
-    if { [regexp {area ratio: +([0-9.]+)} $line -> value] } {
-      continue
-    }
-    if { [regexp {Required ratio: +([0-9.]+) .*\(VIOLATED\)} $line -> limit] } {
-      set key $inst/$pin
-      set count [expr { $limit <= 400 && $value < 2500 ? 1 : min(8, max(2, int(ceil($value / max($limit, 1.0))) + 1)) }]
-      if { ![dict exists $pins $key] || [lindex [dict get $pins $key] 3] < $count } {
-        dict set pins $key [list $net $inst $pin $count]
-      }
-    }
-  }
-  close $file
-  return $pins
-}
-
+# repair_antennas places its diodes and routes its nets again; its
+# incremental global route drops every routed wire, so each round runs the
+# detailed router over the whole block (release 1.2: three rounds took 198
+# nets to 34, and the router to 20 violations). Release 1.3 placed the
+# diodes by script and rerouted only their nets: four rounds left 92 nets and
+# 255 router violations, so that approach was dropped. The ratio margin is
+# 30% here (10% in release 1.2), so that a net whose wires the next round
+# moves keeps some room under its limit.
 set sram_nets [get_nets -quiet {sram_address_* sram_control_* sram_tie_*}]
 unset_dont_touch $sram_nets
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diode_count 0
-set antenna_report $::env(REPORTS_DIR)/5_3_eco_antennas.log
-for { set round 0 } { $round < 4 && [check_antennas -report_file $antenna_report] > 0 } { incr round } {
-  map_occupancy
-  set nets [dict create]
-  set placed 0
-  set missed 0
-  dict for { key entry } [antenna_pins $antenna_report] {
-    lassign $entry net_name inst_name pin_name count
-    set net [$block findNet $net_name]
-    set inst [$block findInst $inst_name]
-    if { $net eq "NULL" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" } {
-      puts "ECO antenna pin $key of $net_name not found"
-      incr missed
-      continue
-    }
-    if { [$net isDoNotTouch] } {
-      puts "ECO antenna pin $key left, $net_name is dont_touch"
-      incr missed
-      continue
-    }
-    set iterm [$inst findITerm $pin_name]
-    lassign [center [$iterm getBBox]] x y
-    for { set i 0 } { $i < $count } { incr i } {
-      set site [free_site $x $y [$diode_master getWidth] [expr { 40 * $units }]]
-      if { $site eq "" } {
-        incr missed
-        break
-      }
-      lassign $site site_x site_y orient
-      set diode [odb::dbInst_create $block $diode_master eco_diode_$diode_count]
-      $diode setOrient $orient
-      $diode setLocation $site_x $site_y
-      $diode setPlacementStatus PLACED
-      occupy $site_y $site_x [expr { $site_x + [$diode_master getWidth] }]
-      [$diode findITerm DIODE] connect $net
-      incr diode_count
-      incr placed
-    }
-    dict set nets $net_name $net
-  }
-  dict for { name net } $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_connect
-  puts "ECO antenna round $round: $placed diodes on [dict size $nets] nets, $missed pins without a free site"
+for { set round 0 } { $round < 3 && [check_antennas] > 0 } { incr round } {
+  puts "ECO antenna round $round"
+  repair_antennas -ratio_margin 30
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
@@ -278,12 +201,29 @@ proc router_violations { report } {
   return $count
 }
 set drc_report $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-for { set round 0 } { $round < 4 && [router_violations $drc_report] > 0 } { incr round } {
-  puts "ECO detailed route again on [router_violations $drc_report] violations"
+# In release 1.3 these routes went from 179 up to 255 by 19 each time, so
+# the loop stops as soon as a route leaves no fewer violations than before.
+set left [router_violations $drc_report]
+for { set round 0 } { $round < 4 && $left > 0 } { incr round } {
+  puts "ECO detailed route again on $left violations"
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set before $left
+  set left [router_violations $drc_report]
+  if { $left >= $before } {
+    puts "ECO router not converging ($before, then $left violations): stopped"
+    break
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
 
 # The extraction drops the router's patch wires, so none is run after
 # detailed routing. Without the patches the release build met 2,142 met3
 # minimum-area violations in sign-off and in the kit's deck.
+
+# PLACEMENT STATE FOR THE FILL CELLS
+# The fill-cell step runs in this session. Its filler_placement reuses the
+# cell list that the detailed placer read at its last call, so cells added
+# after that call got fill cells on top of them (release 1.3: every one of
+# the 1,956 scripted diodes, DPL-0033). check_placement reads the database
+# again, and stops the step here on any placement fault.
+check_placement -verbose
