@@ -202,13 +202,14 @@ fill cells:
 - The nets of new and resized cells lose their wires, the detailed router's
   pin access is run for the new cells, those nets are routed globally again,
   incrementally, and the detailed router runs.
-- Antennas are repaired on the routed wires in up to four rounds. Each
-  round places diodes (``diode_2``) at free sites within 40 um of every gate
-  pin that ``check_antennas`` lists, one for a pin without diffusion and
-  more for a pin that has some, takes the wires off those nets only and runs
-  the detailed router, which routes them on their existing guides.
+- Antennas are repaired on the routed wires by ``repair_antennas`` with a
+  ratio margin of 30%, in up to three rounds, each followed by the detailed
+  router.
 - While the router's report lists violations, the detailed router runs
-  again on the routed wires, at most four times.
+  again on the routed wires, at most four times, and stops early once a
+  route leaves no fewer violations than the one before.
+- ``check_placement`` runs last, which also makes the detailed placer read
+  the database again before the fill cells go in.
 
 The margins cover what the reroute and the diodes take afterwards: release
 1.1 repaired to +0.052 ns here with margins of 0.05 ns and 10%, and sign-off
@@ -216,14 +217,18 @@ then read -0.159 ns and 276 pins over the slew limit at ss. No extraction
 follows the last detailed route, since the extraction drops the router's
 patch wires. The incremental global route after the repair drops every
 routed wire, so that detailed route starts again from the whole block
-(about 20 minutes on eight threads). Up to release 1.2 the antenna rounds
-used ``repair_antennas``, whose own incremental global route did the same
-in every round (three rounds in release 1.2, each from 9,000 to 15,000
-router violations, and 34 nets left); the diodes are now placed by the
-script so that the other wires stay. In the release 1.3 build the scripted
-rounds went from 300 to 97 nets and ended at 92, the router did not
-converge after them (255 violations), and the fill-cell step then failed its
-placement check on the 1,956 diodes (record *Release 1.3 build*).
+(about 20 minutes on eight threads). ``repair_antennas`` runs its own
+incremental global route, which does the same in every round (three rounds
+in release 1.2, each from 9,000 to 15,000 router violations, and 34 nets
+left). Release 1.3 placed the diodes by script instead and routed only
+their nets again. Each round was cheaper, but four rounds went from 300 to
+97 nets and ended at 92, the router did not converge after them (255
+violations), and the fill-cell step failed its placement check on the 1,956
+diodes. The placement fault was traced to ``filler_placement``, which
+reuses the cell list that the detailed placer read at its last call, so the
+diodes placed after it got fill cells on top of them. The ECO went back to
+``repair_antennas``, with a 30% margin in place of 10% (record *Release 1.3
+build*).
 
 The record *ECO stage and clock-net cuts, trials on the second release
 build* gives the faults met on the way.

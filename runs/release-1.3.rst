@@ -103,8 +103,19 @@ ECO's own first round was then run on that copy without its detailed route:
 diodes beside a ``conb_1``, whose one free site on each side the site search
 did not keep. Commit b31d822 counts that site as taken, and with it the same
 round passed the check before and after the fill cells. The overlap of all
-1,956 diodes did not reproduce, so its cause lies in what this copy left out
-(the detailed routes between rounds, the later rounds) and is still open. The base of release 1.3 therefore has
+1,956 diodes did not reproduce there, because that test ran
+``check_placement`` between the diodes and the fill cells. Run again on the
+same copy without that check, the first round failed after
+``filler_placement`` with every one of its 589 diodes under a fill cell::
+
+    eco_diode_98 (sky130_fd_sc_hd__diode_2) overlaps FILLER_84_4393 (sky130_fd_sc_hd__fill_2)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+``filler_placement`` reuses the cell list that the detailed placer read at
+its last call, and ``check_placement`` reads the database again. The ECO
+called ``detailed_placement`` for its repair, then added the diodes, and
+the fill-cell step placed its fillers over them. Commit 866b6d6 runs
+``check_placement`` at the end of the ECO. The base of release 1.3 therefore has
 no final database, no sign-off and no views, and the figures below, from the
 build's logs, are its only ones.
 
@@ -170,10 +181,9 @@ antenna nets. Where they lie was not read before this record was written.
 What follows
 ------------
 
-- The scripted diodes must pass ``check_placement`` with the fill cells, or
-  go back to ``repair_antennas`` with a stop once a round no longer
-  converges. Release 1.2's order, with the router clean-up of commit
-  7c32f3a, is the best measured result so far.
+- The ECO goes back to ``repair_antennas`` (ratio margin 30%), since the
+  scripted rounds converged worse, and its router clean-up stops once a
+  route no longer reduces its violations (commit 866b6d6).
 - The setup repair in the ECO reached only +0.019 ns against its 0.25 ns
   margin (-1.511 ns before it), and what sign-off would read was not
   measured.
