@@ -13,8 +13,14 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 # Occupied spans of each row, from the taps and anything else already placed
 map_occupancy
 
+# Repair may upsize a register where it stands, and a fixed register cannot
+# move off the tap cell that it then overlaps. Each register therefore keeps
+# room for two sizes up (sdfxtp_4 is three sites wider than sdfxtp_1).
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
 set placed 0
 set farthest 0
+set captures {}
 foreach memory [$block getInsts] {
   if { [[$memory getMaster] getType] ne "BLOCK" } {
     continue
@@ -30,7 +36,8 @@ foreach memory [$block getInsts] {
       }
       lassign [center [$iterm getBBox]] x y
       set width [[$flop getMaster] getWidth]
-      set site [free_site $x $y $width [expr { 60 * $units }]]
+      set room [expr { $width + 3 * $site_width }]
+      set site [free_site $x $y $room [expr { 60 * $units }]]
       if { $site eq "" } {
         error "no free site within 60 um of [$memory getName]/[[$iterm getMTerm] getName]"
       }
@@ -38,10 +45,61 @@ foreach memory [$block getInsts] {
       $flop setOrient $orient
       $flop setLocation $site_x $site_y
       $flop setPlacementStatus FIRM
-      occupy $site_y $site_x [expr { $site_x + $width }]
+      occupy $site_y $site_x [expr { $site_x + $room }]
+      lappend captures [list $site_x $site_y [expr { $site_y + [[$flop getMaster] getHeight] }]]
       incr placed
       set farthest [expr { max($farthest, $distance) }]
     }
   }
 }
 puts [format "read capture registers fixed at their pins: %d, farthest %.1f um" $placed [expr { $farthest / double($units) }]]
+
+# STRIP ENDS
+# Between the capture registers and the macro ends the strips hold only the
+# SRAM pin drivers. Global placement filled those ends with the register port
+# and the west pins' buffers, which lie on the way from the west pins to the
+# spine, and their nets then passed each channel mouth twice and overflowed
+# it. A soft blockage keeps global placement out of the ends. Legalization,
+# the tree and the SRAM pin drivers ignore it and still use the rows.
+set strips [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend strips [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+}
+
+set blocked 0
+dict for { span boxes } $strips {
+  lassign $span x0 x1
+  set runs {}
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box y0 y1
+    if { [llength $runs] > 0 && $y0 == [lindex $runs end 1] } {
+      lset runs end 1 $y1
+    } else {
+      lappend runs [list $y0 $y1]
+    }
+  }
+  foreach run $runs {
+    lassign $run y0 y1
+    set low $y1
+    set high $y0
+    foreach capture $captures {
+      lassign $capture x bottom top
+      if { $x >= $x0 && $x < $x1 && $bottom >= $y0 && $top <= $y1 } {
+        set low [expr { min($low, $bottom) }]
+        set high [expr { max($high, $top) }]
+      }
+    }
+    if { $low >= $high } {
+      continue
+    }
+    foreach { bottom top } [list $y0 $low $high $y1] {
+      if { $top > $bottom } {
+        set blockage [odb::dbBlockage_create $block $x0 $bottom $x1 $top]
+        $blockage setSoft
+        incr blocked
+      }
+    }
+  }
+}
+puts "strip ends soft-blocked for global placement: $blocked"
