@@ -569,6 +569,19 @@ the strip holds. A wider west channel or unturned macros would address it.
 Neither was tried in release 1.3, so its narrow outline stops at global
 routing.
 
+Release 1.4 placed the narrow outline exactly as release 1.3 did and stopped
+with the same 165 overflows. Counting the nets through each mouth then
+showed the cause. The strip ends between the macro ends and the first read
+capture register held 82 register-port cells and pin buffers on the narrow
+outline and 21 on the base, and each of their nets passed the mouth twice,
+which took met2 to 91 to 93 of its 97 tracks there. The strip ends now carry
+soft blockages (commit 68a16a2), which keep global placement out but leave
+the rows to legalization, the tree and the SRAM pin drivers, and each read
+capture register keeps room to be upsized. In a trial through the tree,
+both outlines routed globally without overflow, with setup after the tree
+0.1 to 0.3 ns worse (record *Strip ends held free at global placement,
+trial of both outlines*).
+
 Synthesis and timing at placement
 ---------------------------------
 

@@ -23,7 +23,9 @@ one macro* (pin access), *Port-register clock groups, tree trials on the
 release 1.0 placement* (port groups), *Release 1.1 build of both
 outlines* (release 1.1) *Clock tree balance on the release 1.1
 placement* (tree balance), *Release 1.2 build of both outlines*
-(release 1.2) and *Release 1.3 build* (release 1.3). Rows of the release records after global
+(release 1.2), *Release 1.3 build* (release 1.3), *Release 1.4 build*
+(release 1.4) and *Strip ends held free at global placement, trial of
+both outlines* (strip ends). Rows of the release records after global
 routing give sign-off's figures from the routed database, with its own
 extraction.
 Rows after the tree use propagated clocks.
@@ -525,4 +527,40 @@ Rows after the tree use propagated clocks.
      - +0.150 after the ECO repair
      - 0
      - 255 router violations at the end of the ECO
+     -
+   * - release 1.4, narrow (release 1.4)
+     - 866b6d6
+     - global route, stopped with GRT-0116
+     -
+     -
+     -
+     - 165
+     -
+     -
+   * - release 1.4, base (release 1.4)
+     - 866b6d6
+     - ECO, second antenna round (still running when recorded)
+     - -1.511 before the ECO, +0.019 after its repair (extracted, in the flow)
+     - -7.859 before the ECO
+     - +0.150 after the ECO repair
+     - 0
+     - 1,113 router violations in the second antenna round's ninth pass
+     -
+   * - narrow, strip ends soft-blocked, tree (strip ends)
+     - 68a16a2
+     - global route after the tree
+     - -0.199 after the tree (propagated)
+     - -0.199
+     -
+     - 0 (rebuilt placement without the change: 270)
+     -
+     -
+   * - base, strip ends soft-blocked, tree (strip ends)
+     - 68a16a2
+     - global route after the tree
+     - -0.364 after the tree (propagated)
+     - -0.434
+     -
+     - 0
+     -
      -

@@ -19,18 +19,16 @@ turned one is shown placed and globally routed in
 
 ## Status
 
-**Release 1.2 is the last complete build; release 1.3 is not signed off.**
-Release 1.3 (`make signoff THREADS=15` from an empty `build/`, commit 5124d05
-with the ECO commits that followed, record *Release 1.3 build*) changed the
-RTL, the tree and the ECO's antenna rounds. Its narrow outline stopped at
-global routing with 165 overflows at the mouths of the west upper channel,
-and four more runs on that placement did not clear them. Its base outline
-went through the ECO stage, which ended with 255 router violations and 92
-antenna nets, and then stopped at the fill-cell step (DPL-0033), because the
-1,956 diodes that the ECO's new scripted antenna rounds placed failed the
-placement check. Neither outline of release 1.3 has a final database or a
-sign-off, so the figures below are those of release 1.2 (commit 57a4c0a,
-record *Release 1.2 build of both outlines*), which gave `SIGNOFF FAIL` on both outlines.
+**Release 1.2 is the last complete build; releases 1.3 and 1.4 are not
+signed off.** Release 1.4 (`make signoff THREADS=15` from an empty `build/`,
+commit 866b6d6, record *Release 1.4 build*) put the ECO's antenna rounds
+back on `repair_antennas`. Its narrow outline stopped at global routing with
+the same 165 overflows as release 1.3, and its base was still in the ECO's
+second antenna round when the records were written, because each round
+reroutes the whole block in about an hour. Neither outline of releases 1.3
+or 1.4 has a final database or a sign-off, so the figures below are those of
+release 1.2 (commit 57a4c0a, record *Release 1.2 build of both outlines*),
+which gave `SIGNOFF FAIL` on both outlines.
 
 Changes since release 1.2, not yet measured by a finished sign-off:
 
@@ -40,11 +38,19 @@ Changes since release 1.2, not yet measured by a finished sign-off:
   the serving edge of a write (commit 5d8c3aa).
 - The tree leaves in place clock buffers whose nets feed other clock
   buffers, and moves the tree builder's dummy loads with their driver.
-- The ECO places antenna diodes by script and reroutes only their nets. Each
-  round now costs about 12 minutes in place of 20, but four rounds left 92
-  nets (release 1.2: 34), the router did not converge after them, and the
-  diodes fail the placement check of the fill-cell step. That is the first
-  fault to fix.
+- The ECO runs `check_placement` before the fill cells. Release 1.3's fill
+  step failed because `filler_placement` reused the detailed placer's old
+  cell list and put fill cells over the ECO's 1,956 diodes. Its antenna
+  rounds use `repair_antennas` again with a 30% margin, since the scripted
+  diodes of release 1.3 left 92 nets. Both forms are too slow or too weak,
+  and the antenna repair is the first item to rework.
+- Placement (commit 68a16a2): soft blockages keep global placement out of
+  the read-channel strip ends, which the register port had filled, so its
+  nets no longer pass the west upper channel's mouths twice. In a trial
+  through the tree both outlines routed globally without overflow (narrow:
+  270 on the same placement without it), with setup after the tree 0.1 to
+  0.3 ns worse (record *Strip ends held free at global placement, trial of
+  both outlines*). No release build has this change yet.
 - CI (`.ci/run`) passed on a clean checkout of commit f2a4bae.
 
 Release 1.2, for reference:
@@ -84,12 +90,12 @@ Release 1.2, for reference:
 | RTL, reference model, testbench | done, `XBAR_REACH` 64, read word registered at the SRAM (commit 8990d20), write strobe without the `rst_n` pin (commit 5124d05) | CI run of commit f2a4bae |
 | bench, coverage, mutants, gate-level simulation, equivalence | pass | release 1.2 |
 | constraints for `func` and `shift` | sdc, constrained and exceptions pass | release 1.2 |
-| floorplan, power grid, placement | turned arrangement; placement, macros, grid and IR pass | release 1.2 |
+| floorplan, power grid, placement | turned arrangement; placement, macros, grid and IR pass; strip ends soft-blocked for global placement (commit 68a16a2, global route of both outlines without overflow in a trial) | release 1.2, record *Strip ends held free at global placement, trial of both outlines* |
 | unturned 3 x 3 floorplan | tried; global route overflows (23,295 to 38,320 edges); scripts kept in commit 8c779e9 | record *Unturned SRAM floorplan of the base outline* |
 | scan chains stitched by placement | 7 chains of 990 to 991 flops on `core_clk`, one of 83 on `reg_clk`; shift simulation on both final netlists passes | release 1.2 |
 | clock tree | gate branches balanced, long leaf nets cut, far buffers moved to their sinks, early port leaves delayed; port skew passes, clock slew open | release 1.2 |
 | global routing | no overflow | release 1.2 |
-| ECO stage | two repair rounds, a full reroute and three antenna rounds, in `make route` ahead of the fill cells; the last reroute did not converge in release 1.2 | release 1.2 |
+| ECO stage | two repair rounds, a full reroute, up to three `repair_antennas` rounds and router clean-up routes, in `make route` ahead of the fill cells; release 1.4 was still in its second antenna round when recorded | release 1.2, release 1.4 |
 | detailed routing, GDS, deck, LVS | clean on both outlines in release 1.1; 1 router and 1 deck marker (base), 40, 8 and 3 LVS shorts (narrow) in release 1.2 | release 1.1, release 1.2 |
 | hand-off views | written for both outlines | release 1.2 |
 | `make ci` from a clean checkout | passes | commit 08ccb73's CI files |
