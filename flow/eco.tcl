@@ -221,9 +221,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.log
 # minimum-area violations in sign-off and in the kit's deck.
 
 # PLACEMENT STATE FOR THE FILL CELLS
-# The fill-cell step runs in this session. Its filler_placement reuses the
-# cell list that the detailed placer read at its last call, so cells added
-# after that call got fill cells on top of them (release 1.3: every one of
-# the 1,956 scripted diodes, DPL-0033). check_placement reads the database
-# again, and stops the step here on any placement fault.
+# The fill-cell step runs in the same OpenROAD process, and its
+# filler_placement reuses the cell list that the detailed placer read at its
+# last call. Cells added after that call got fill cells on top of them
+# (release 1.3: all 1,956 scripted diodes, DPL-0033). check_placement reads
+# the database again, and stops the step here on any placement fault.
 check_placement -verbose
