@@ -59,17 +59,18 @@ set narrow [open_block NARROW_ODB]
 set failed_groups {}
 
 # OUTLINE
-# The east edge moves west by 3% of the base core width. The core is snapped
-# to the site grid, so the move may differ from that by up to one site.
+# The east edge moves west by at least 3% of the base die width. The narrow
+# core is a whole number of sites, so the move may exceed that by less than
+# one site.
 set base_die [$base getDieArea]
 set narrow_die [$narrow getDieArea]
-set planned [expr { 0.03 * [um $base [[$base getCoreArea] dx]] }]
+set planned [expr { 0.03 * [um $base [$base_die dx]] }]
 set moved [um $base [expr { [$base_die xMax] - [$narrow_die xMax] }]]
 set site [um $narrow [[[lindex [$narrow getRows] 0] getSite] getWidth]]
 set same_edges [expr { [$base_die xMin] == [$narrow_die xMin] && [$base_die yMin] == [$narrow_die yMin] \
   && [$base_die yMax] == [$narrow_die yMax] }]
-verdict outline [expr { $same_edges && abs($moved - $planned) <= $site }] [format \
-  "east edge %.2f um west of the base's, planned %.2f um, south, west and north edges %s" \
+verdict outline [expr { $same_edges && $moved >= $planned - 1e-6 && $moved < $planned + $site }] [format \
+  "east edge %.2f um west of the base's, at least %.2f um and less than one site more, south, west and north edges %s" \
   $moved $planned [expr { $same_edges ? "unchanged" : "moved" }]]
 
 # PORTS

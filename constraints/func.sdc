@@ -87,8 +87,10 @@ if {$signoff_run} {
     # The flow times the scan ports at the stream budgets, so that they get buffers and hold repair at the
     # functional period. Sign-off times shift at its own period in the shift mode. scan_en is static in
     # functional use, so it arrives with the mean clock and no budget, which leaves a whole period for its tree
-    # of some 6,800 pins and the clock-gate checks and asks for no hold delay once the tree is built.
+    # of some 6,800 pins and the clock-gate checks and asks for no hold delay once the tree is built. It also
+    # reaches chain 7 and the register port's clock gates, so it is timed against reg_clk as well.
     set_input_delay {*}$core_outside 0.0 [get_ports scan_en]
+    set_input_delay {*}$reg_outside 0.0 -add_delay [get_ports scan_en]
     set_input_delay {*}$core_outside -max 6.0 $core_chain_inputs
     set_input_delay {*}$core_outside -min 0.0 $core_chain_inputs
     set_output_delay {*}$core_outside -max 6.7 $core_chain_outputs

@@ -21,8 +21,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # MODE
-# Shift mode holds scan_en high, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en carries no case analysis here. A constant on the port would start no path at it, and its tree to the
+# SCE pins of the scan flops and clock gates must meet the shift budget against both clocks. With the enable free,
+# the scan inputs and the data inputs are both timed at the test period, which covers the shift and the capture
+# cycles.
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]

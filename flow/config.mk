@@ -34,16 +34,20 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)
 endif
 
 # FLOORPLAN
-# The narrow revision moves the east edge west by 3% of the base core width.
-# CORE_WIDTH may be given on the command line.
+# The base die is the core with a 10 um margin. The narrow revision moves the
+# east edge west by 3% of the base die width, so its die is at most 0.97 times
+# as wide. Its core is that width less the margins, snapped down to whole
+# sites, and the margins follow from the core.
 BASE_CORE_WIDTH = 2552
 CORE_HEIGHT = 1571
-ifeq ($(FLOW_VARIANT),narrow)
-CORE_WIDTH ?= $(shell awk 'BEGIN { printf "%.2f", $(BASE_CORE_WIDTH) * 0.97 }')
-else
-CORE_WIDTH ?= $(BASE_CORE_WIDTH)
-endif
 CORE_MARGIN_UM = 10
+SITE_WIDTH_UM = 0.46
+ifeq ($(FLOW_VARIANT),narrow)
+CORE_WIDTH = $(shell awk 'BEGIN { base = $(BASE_CORE_WIDTH) + 2 * $(CORE_MARGIN_UM); \
+	printf "%.2f", $(SITE_WIDTH_UM) * int((0.97 * base - 2 * $(CORE_MARGIN_UM)) / $(SITE_WIDTH_UM)) }')
+else
+CORE_WIDTH = $(BASE_CORE_WIDTH)
+endif
 outline = $(if $(1),$(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(1), $(2), $(3), $(4) }'))
 export DIE_AREA = $(call outline,0,0,$(CORE_WIDTH) + 2 * $(CORE_MARGIN_UM),$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_UM))
 export CORE_AREA = $(call outline,$(CORE_MARGIN_UM),$(CORE_MARGIN_UM),$(CORE_WIDTH) + $(CORE_MARGIN_UM),$(CORE_HEIGHT) + $(CORE_MARGIN_UM))

@@ -13,10 +13,13 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 # Occupied spans of each row, from the taps and anything else already placed
 map_occupancy
 
-# Repair may upsize a register where it stands, and a fixed register cannot
-# move off the tap cell that it then overlaps. Each register therefore keeps
-# room for two sizes up (sdfxtp_4 is three sites wider than sdfxtp_1).
+# In the narrow outline repair may upsize a register where it stands, and a
+# fixed register cannot move off the tap cell that it then overlaps once the
+# strip ends are blocked below. Each register there keeps room for two sizes
+# up (sdfxtp_4 is three sites wider than sdfxtp_1).
+set narrow [expr { $::env(FLOW_VARIANT) eq "narrow" }]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set spare_sites [expr { $narrow ? 3 : 0 }]
 
 set placed 0
 set farthest 0
@@ -36,7 +39,7 @@ foreach memory [$block getInsts] {
       }
       lassign [center [$iterm getBBox]] x y
       set width [[$flop getMaster] getWidth]
-      set room [expr { $width + 3 * $site_width }]
+      set room [expr { $width + $spare_sites * $site_width }]
       set site [free_site $x $y $room [expr { 60 * $units }]]
       if { $site eq "" } {
         error "no free site within 60 um of [$memory getName]/[[$iterm getMTerm] getName]"
@@ -60,44 +63,49 @@ puts [format "read capture registers fixed at their pins: %d, farthest %.1f um" 
 # and the west pins' buffers, which lie on the way from the west pins to the
 # spine, and their nets then passed each channel mouth twice and overflowed
 # it. A soft blockage keeps global placement out of the ends. Legalization,
-# the tree and the SRAM pin drivers ignore it and still use the rows.
-set strips [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend strips [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
-}
-
+# the tree and the SRAM pin drivers ignore it and still use the rows. The base
+# outline routes without them (21 cells in its strip ends, against 82 in the
+# narrow outline), and there they cost 0.27 ns of setup after the tree, so
+# only the narrow outline gets them.
 set blocked 0
-dict for { span boxes } $strips {
-  lassign $span x0 x1
-  set runs {}
-  foreach box [lsort -integer -index 0 $boxes] {
-    lassign $box y0 y1
-    if { [llength $runs] > 0 && $y0 == [lindex $runs end 1] } {
-      lset runs end 1 $y1
-    } else {
-      lappend runs [list $y0 $y1]
-    }
+if { $narrow } {
+  set strips [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend strips [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
   }
-  foreach run $runs {
-    lassign $run y0 y1
-    set low $y1
-    set high $y0
-    foreach capture $captures {
-      lassign $capture x bottom top
-      if { $x >= $x0 && $x < $x1 && $bottom >= $y0 && $top <= $y1 } {
-        set low [expr { min($low, $bottom) }]
-        set high [expr { max($high, $top) }]
+
+  dict for { span boxes } $strips {
+    lassign $span x0 x1
+    set runs {}
+    foreach box [lsort -integer -index 0 $boxes] {
+      lassign $box y0 y1
+      if { [llength $runs] > 0 && $y0 == [lindex $runs end 1] } {
+        lset runs end 1 $y1
+      } else {
+        lappend runs [list $y0 $y1]
       }
     }
-    if { $low >= $high } {
-      continue
-    }
-    foreach { bottom top } [list $y0 $low $high $y1] {
-      if { $top > $bottom } {
-        set blockage [odb::dbBlockage_create $block $x0 $bottom $x1 $top]
-        $blockage setSoft
-        incr blocked
+    foreach run $runs {
+      lassign $run y0 y1
+      set low $y1
+      set high $y0
+      foreach capture $captures {
+        lassign $capture x bottom top
+        if { $x >= $x0 && $x < $x1 && $bottom >= $y0 && $top <= $y1 } {
+          set low [expr { min($low, $bottom) }]
+          set high [expr { max($high, $top) }]
+        }
+      }
+      if { $low >= $high } {
+        continue
+      }
+      foreach { bottom top } [list $y0 $low $high $y1] {
+        if { $top > $bottom } {
+          set blockage [odb::dbBlockage_create $block $x0 $bottom $x1 $top]
+          $blockage setSoft
+          incr blocked
+        }
       }
     }
   }
