@@ -198,6 +198,20 @@ views: macro-views
 	@echo "Note: the kit has only a typical Liberty view of the SRAM (TT, 1.8 V, 25 C), so the SRAM paths in the ss and ff models are estimates."
 	@echo "Views of $(REVISION) in $(VIEWS)"
 
+# SCAN ENABLE
+# Shift-mode paths from scan_en to both clocks at ss and ff, on the views'
+# parasitics
+.PHONY: scan-enable
+SCAN_ENABLE_CORNERS = ss_100C_1v60 ff_n40C_1v95
+scan-enable:
+	test -f $(VIEWS)/zokor_bss_ss_100C_1v60.spef || $(MAKE) views
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+		$(VIEWS_ENV) CORNER=$$corner CELL_LIBERTY=$(call cell_liberty,$$corner) SPEF_FILE=$(VIEWS)/zokor_bss_$$corner.spef \
+			MODE_SDC=$(CURDIR)/constraints/shift.sdc $(OPENROAD) flow/report_scan_enable.tcl > $(REPORTS)/scan_enable_$$corner.rpt \
+			|| { tail -20 $(REPORTS)/scan_enable_$$corner.rpt; exit 1; }; \
+		grep "^corner\|^scan_en" $(REPORTS)/scan_enable_$$corner.rpt; \
+	done
+
 # PIN TABLE
 # The outline and pin tables of the integration notes, from the final database
 .PHONY: pin-table
@@ -217,7 +231,7 @@ SIGNOFF = signoff run signoff/$(CONFIG_NAME).toml -D build=$(BUILD) -j $(THREADS
 signoff-revision: gds power-sources
 	$(SIGNOFF) --record; echo $$? > $(REPORTS)/signoff.status
 	status=0; \
-	for target in checks-final check-floorplan sram-pins clocks views; do \
+	for target in checks-final check-floorplan sram-pins clocks views scan-enable; do \
 		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	test $$status -eq 0 && exit $$(cat $(REPORTS)/signoff.status)

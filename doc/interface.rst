@@ -45,7 +45,8 @@ Every port is registered at its pin except ``beat_tready`` and the clocks.
      - in
      - 1
      -
-     - register-port clock, 25 MHz (40 ns), asynchronous to ``core_clk``
+     - register-port clock, any frequency up to 25 MHz (40 ns), at any phase
+       to ``core_clk``
    * - ``rst_n``
      - in
      - 1
@@ -181,7 +182,9 @@ beat of a line carries ``stripe_tlast``.
 - ``stripe_tready`` comes from a register. The block holds up to two complete
   lines ahead of their triggers. While both line buffers are in use and the
   next beat would start a new line, ``stripe_tready`` is low, until a trigger
-  takes a line.
+  takes a line. Otherwise it is high out of reset, except that it is sampled
+  low at the one edge after the transfer of the last beat of a line that is
+  discarded as owed while another line is held or reserved.
 - The input can accept one beat every cycle indefinitely when triggers come
   every eight cycles.
 
@@ -339,9 +342,9 @@ Each fault has a bit in ``pt_fault`` and in the sticky ``FAULT`` register.
      - 1 to 4 edges after the transfer of its ``stripe_tlast``
 
 A ``pt_fault`` bit is high for one cycle for each event. Events in
-consecutive cycles may give one longer pulse. A slot in which beams are
-clamped gives at least one clamp pulse and at most one for each clamped
-beam. The ``FAULT`` bit is set in the
+consecutive cycles may give one longer pulse. In a slot, the clamp bit is
+high for one cycle for each ``k`` (0 to 7) at which beam ``k`` of one or more
+groups is clamped. The ``FAULT`` bit is set in the
 same cycle as the pulse and stays set until written with 1.
 
 Registers
@@ -363,8 +366,8 @@ datapath until a commit or a warp load applies them at a slot start.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5A4B01nn
-     - ``nn`` is ``XBAR_REACH``
+     - 0x5A4B0140 for ``XBAR_REACH`` 64, 0x5A4B0120 for 32
+     - block identifier, with ``XBAR_REACH`` in bits 7:0
    * - 0x001
      - ``CONTROL``
      - W1S
@@ -451,9 +454,14 @@ The port is a four-phase handshake on ``reg_clk``:
 4. The block lowers ``reg_ack``. The master may raise ``reg_req`` again at
    the next edge.
 
-A request takes roughly four to seven ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack``. ``reg_rdata`` is 0 whenever ``reg_ack`` is low, and it is 0 with the
-acknowledge of a write.
+With ``reg_clk`` at 25 MHz and ``core_clk`` at 75 MHz, a request takes 5 to 7
+``reg_clk`` cycles from the edge that samples ``reg_req`` high to the first
+edge that samples ``reg_ack`` high. A request raised in the first cycle after
+``reg_rst_n`` ends can take 8. A request that meets ``rst_n`` takes longer by
+at most the time that ``rst_n`` is low plus one core cycle, rounded up to
+whole ``reg_clk`` cycles. ``reg_ack`` is sampled low 2 to 3 ``reg_clk`` cycles
+after the edge that samples ``reg_req`` low. ``reg_rdata`` is 0 whenever
+``reg_ack`` is low, and it is 0 with the acknowledge of a write.
 
 Requests that meet
 ------------------
@@ -480,9 +488,13 @@ meet. An access does meet the datapath, which has the following outcomes.
        be placed from the port, so the order is free
    * - a write of 1 to a ``FAULT`` bit in the cycle that raises it
      - the bit stays set
-   * - a flush at the edge at which a trigger takes a line
-     - the trigger takes its line first, then the flush clears the rest
-   * - a flush at the edge at which a trigger underruns
+   * - a flush at the edge ``T`` of a trigger
+     - the flush acts first, so the trigger finds no line and underruns. One
+       line is owed after the flush
+   * - a flush at the slot start ``S`` at which a trigger takes a line
+     - the trigger takes its line first (its reserved one if it was early),
+       then the flush clears the rest
+   * - a flush at the slot start ``S`` at which a trigger underruns
      - the owed count is 0 afterwards
    * - a flush while early triggers wait with reserved lines
      - the reserved lines stay with their triggers
@@ -531,7 +543,9 @@ crossing.
 - A request that ``reg_rst_n`` cuts is either performed whole or not at all.
   After ``reg_rst_n`` the port waits until the core half has returned to idle
   before it starts the next request, so a request raised in the first cycle
-  after the reset is served correctly.
+  after the reset is served correctly. A request still raised when
+  ``reg_rst_n`` ends is a new request and is served, so a write that the
+  reset cut after it was performed is performed a second time.
 - ``rst_n`` alone does not change a register request in flight, and
   ``reg_rst_n`` alone does not change the core's registers or datapath.
 

@@ -118,3 +118,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # database with parasitics extracted from its wires, and the block is routed
 # again (eco.tcl). It runs ahead of the fill cells, in the fill-cell step.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+
+# Each antenna round after the ECO's reroute costs a detailed route of the
+# whole block, about an hour on eight threads.
+export ECO_ANTENNA_ROUNDS = 1

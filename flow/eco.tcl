@@ -153,6 +153,94 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
+
+# DIODES ON THE TOUCHED NETS
+# The reroute takes new paths for these nets. In release 1.4 it left 300 nets
+# over an antenna limit, and each repair_antennas round after it ran the
+# detailed router over the whole block for about an hour. The ratio is wire
+# area over the gate area of the whole net, so a net is at risk when its
+# wire is long for its gates. Each gate pin of a touched net whose pins span
+# more than 100 um per gate gets a diode beside it before the route, unless
+# one of the net's diodes stands within 20 um. One diode_2 raises the met1 to
+# met4 limit of its gates from 400 to about 2,770, which covers about 1.1 mm
+# of met3 into a 0.126 um2 gate.
+source [file join [file dirname [info script]] sites.tcl]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set span_limit [expr { 100 * $units }]
+set diode_reach [expr { 20 * $units }]
+map_occupancy
+set diode_count 0
+set diode_nets 0
+set missed 0
+dict for {name net} $touched {
+  if { [$net isDoNotTouch] } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set gates {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+    if { [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" } {
+      lappend diodes [list $x $y]
+    } elseif { [$iterm isInputSignal] } {
+      lappend gates [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [center [$bterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] < 2 } {
+    continue
+  }
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $gates] == 0 || $span <= $span_limit * [llength $gates] } {
+    continue
+  }
+  set added 0
+  foreach gate $gates {
+    lassign $gate x y
+    set covered 0
+    foreach diode $diodes {
+      lassign $diode diode_x diode_y
+      if { abs($diode_x - $x) + abs($diode_y - $y) <= $diode_reach } {
+        set covered 1
+        break
+      }
+    }
+    if { $covered } {
+      continue
+    }
+    set site [free_site $x $y [$diode_master getWidth] [expr { 40 * $units }]]
+    if { $site eq "" } {
+      incr missed
+      continue
+    }
+    lassign $site site_x site_y orient
+    set diode [odb::dbInst_create $block $diode_master eco_diode_$diode_count]
+    $diode setOrient $orient
+    $diode setLocation $site_x $site_y
+    $diode setPlacementStatus PLACED
+    occupy $site_y $site_x [expr { $site_x + [$diode_master getWidth] }]
+    [$diode findITerm DIODE] connect $net
+    lappend diodes [list $site_x $site_y]
+    incr diode_count
+    incr added
+  }
+  if { $added > 0 } {
+    incr diode_nets
+  }
+}
+global_connect
+puts "ECO $diode_count diodes on $diode_nets touched nets, $missed gate pins without a free site within 40 um"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
@@ -170,17 +258,14 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # ANTENNAS ON THE ROUTED WIRES
-# repair_antennas places its diodes and routes its nets again; its
-# incremental global route drops every routed wire, so each round runs the
-# detailed router over the whole block (release 1.2: three rounds took 198
-# nets to 34, and the router to 20 violations). Release 1.3 placed the
-# diodes by script and rerouted only their nets: four rounds left 92 nets and
-# 255 router violations, so that approach was dropped. The ratio margin is
-# 30% here (10% in release 1.2), so that a net whose wires the next round
-# moves keeps some room under its limit.
+# After each repair_antennas round the detailed router starts again over the
+# whole block (release 1.4: 52,606 violations at its first pass, about an
+# hour), so the number of rounds is set in the flow configuration. The ratio
+# margin of 30% leaves a net that the next route moves some room under its
+# limit.
 set sram_nets [get_nets -quiet {sram_address_* sram_control_* sram_tie_*}]
 unset_dont_touch $sram_nets
-for { set round 0 } { $round < 3 && [check_antennas] > 0 } { incr round } {
+for { set round 0 } { $round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] > 0 } { incr round } {
   puts "ECO antenna round $round"
   repair_antennas -ratio_margin 30
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
