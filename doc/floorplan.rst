@@ -33,23 +33,24 @@ We designed the narrow outline first and derived the base from it (see
      - narrow
    * - core width
      - 2551.62 um
-     - 2475.26 um
+     - 2474.34 um
    * - core height
      - 1569.44 um
      - 1569.44 um
    * - die (core with a 10 um margin)
      - 2572.00 x 1591.00 um
-     - 2495.44 x 1591.00 um
+     - 2494.80 x 1591.00 um
    * - core aspect ratio
      - 1.63
      - 1.58
    * - east edge channel
      - 97.46 um
-     - 21.10 um
+     - 20.18 um
 
-The core is snapped to the site grid (0.46 um by 2.72 um). The narrow core is
-76.36 um narrower than the base, which is 3% of the base width to the nearest
-site.
+The core is snapped to the site grid (0.46 um by 2.72 um). The narrow die is
+at most 97% of the base die's width (2494.84 um), and its core is that width
+less the two 10 um margins, snapped down to whole sites, which gives a die of
+2494.80 um.
 
 Widths, west to east:
 
@@ -231,8 +232,8 @@ out.
      - 40
      - 3.26
      - 20.4 um
-     - 21.10 um
-     - 58%
+     - 20.18 um
+     - 61%
    * - edge, base east (vertical)
      - 40
      - 3.26
@@ -403,17 +404,17 @@ bank's write edge, or to fence its cone into the logic region.
 Narrow outline
 --------------
 
-The narrow outline removes 3% of the base core width at the east edge, with
-the height unchanged. The die edge moves by 76.56 um and the core edge, which
-is snapped to the site grid, by 76.36 um. The south and west pins keep their coordinates and
-the east pins their heights.
+The narrow outline moves the east edge west by 3% of the base die width
+(77.16 um), with the height unchanged. The die edge moves by 77.20 um and the
+core edge, which is snapped to the site grid, by 77.28 um. The south and west
+pins keep their coordinates and the east pins their heights.
 
 We could not take that width out of a base sized for 60% use.
 
 - The edge channels are 20 um wide at 59% use. Together they could give at
   most 15 um (to full use, which does not route).
 - The read channels are set by the 60 um that the SRAMs need between them.
-- The spine holds the logic. Taking 76.4 um from it removes 119,900 um2 of
+- The spine holds the logic. Taking 77.3 um from it removes 121,300 um2 of
   rows and raises utilization from 42.1% to 47.6%.
 - The south pins lie under the spine and must keep their coordinates, so the
   spine cannot move either.
@@ -422,7 +423,7 @@ So the narrow outline is the designed one, with routable channels at 42%. The
 base adds the 3% of width as a hard channel along the east edge. Macros,
 channels, rows and pins are the same in both, the placeable area is the same,
 and both start at the same utilization. The base's east edge channel is
-97.46 um, of which 76.36 um are reserved for the revision.
+97.46 um, of which 77.28 um are reserved for the revision.
 
 ``make check-narrow-pins`` reads the databases of both outlines and fails
 unless every south, west and north pin has the base's shapes exactly and
