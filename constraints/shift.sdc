@@ -63,6 +63,13 @@ set_output_delay {*}$reg_outside -min 0.0 $register_outputs
 set_input_delay {*}$reg_outside -max 16.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
 
+# Each SCE pin is timed against its own clock at the 16 ns budget. The same scan_en edge also reaches the other
+# clock's registers, which the crossing bound below would hold to 13.333 ns from the outside arrival. The tester
+# changes scan_en once between shift and capture and holds it for whole test cycles, so that pairing is bounded by
+# one test period instead.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+
 # REGISTER CROSSING
 # No chain mixes clocks. The functional crossing keeps its bound in shift mode.
 # The clocks are asynchronous and meet only at the request and acknowledge synchronizers, the address, write

@@ -6,9 +6,9 @@ set ::clock_tree_built 1
 source $::env(MODE_SDC)
 
 # PATHS FROM SCAN_EN
-# Every SCE pin of a scan flop and clock gate is an endpoint of scan_en, so
-# the worst path of each kind against each clock is shown with its slack and
-# the number of endpoints reached.
+# Every SCE pin of a scan flop and clock gate is an endpoint of scan_en. The
+# worst path of each kind to each clock is shown with its slack, and the
+# count of paths, one for each endpoint and launching clock.
 puts "corner $::env(CORNER), mode shift"
 foreach kind { max min } {
   foreach clock { core_clk reg_clk } {
@@ -26,7 +26,7 @@ foreach kind { max min } {
         incr failing
       }
     }
-    puts [format "scan_en %s %-8s %6d endpoints, worst slack %+.3f ns at %s, %d below 0" $kind $clock [llength $paths] \
+    puts [format "scan_en %s %-8s %6d paths, worst slack %+.3f ns at %s, %d below 0" $kind $clock [llength $paths] \
       $slack [get_full_name [get_property $worst endpoint]] $failing]
     report_checks -from [get_ports scan_en] -to [get_clocks $clock] -path_delay $kind -format full_clock_expanded \
       -fields {slew cap fanout} -digits 3
