@@ -43,7 +43,7 @@ reason = "held stable while their request or acknowledge crosses, and sampled on
 [[crossing]]
 scheme = "reset"
 from = ["port.ack_sync.reset_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the registered reg_rst_n reaches core_clk only through its own two-flop reset synchronizer"
 
 # SCAN
