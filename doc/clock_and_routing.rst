@@ -162,9 +162,13 @@ no tracks on met1 to met4.
 
 Antennas are repaired after global routing with a ratio margin of 30
 (``route.tcl``), in five rounds of jumpers and diodes, after the stock
-repair of the stage; on the base design they inserted 7,969 diodes and left
-15 nets over the margin. The diodes then load nets that no repair sees
-again. Repairing after them was tried in four orders, and each either
+repair of the stage. On the base design of release 1.5 they inserted 12,010
+diodes and left 23 nets over the margin. Each round adds diodes to nets that
+still break the margin, so a long net into a single gate collects many (33
+on the input of ``crossbar.select_active[173]``, 663 um from its driver),
+and 464 diodes stand among 711 cells at the south end of the crossbar, where
+the router's last violations are. The diodes then load nets that no repair
+sees again. Repairing after them was tried in four orders, and each either
 overflowed a full global route or stalled in the incremental one (record
 *Second release build of the base outline*). The two estimates that follow
 the diodes, from placement and then from global routing, clear the
@@ -199,12 +203,15 @@ fill cells:
   and clock wires stay as routed. A second ``repair_design`` on placement
   parasitics sizes the buffers that legalization moved. The cells that the
   repair leaves alone are locked through legalization.
+- Each gate pin of a net that the repair touched gets a diode beside it
+  when the net's pins span more than 100 um per gate and none of the net's
+  diodes stands within 20 um.
 - The nets of new and resized cells lose their wires, the detailed router's
   pin access is run for the new cells, those nets are routed globally again,
   incrementally, and the detailed router runs.
 - Antennas are repaired on the routed wires by ``repair_antennas`` with a
-  ratio margin of 30%, in up to three rounds, each followed by the detailed
-  router.
+  ratio margin of 30%, in ``ECO_ANTENNA_ROUNDS`` rounds (one), each followed
+  by the detailed router.
 - While the router's report lists violations, the detailed router runs
   again on the routed wires, at most four times, and stops early once a
   route leaves no fewer violations than the one before.
@@ -215,20 +222,12 @@ The margins cover what the reroute and the diodes take afterwards: release
 1.1 repaired to +0.052 ns here with margins of 0.05 ns and 10%, and sign-off
 then read -0.159 ns and 276 pins over the slew limit at ss. No extraction
 follows the last detailed route, since the extraction drops the router's
-patch wires. The incremental global route after the repair drops every
-routed wire, so that detailed route starts again from the whole block
-(about 20 minutes on eight threads). ``repair_antennas`` runs its own
-incremental global route, which does the same in every round (three rounds
-in release 1.2, each from 9,000 to 15,000 router violations, and 34 nets
-left). Release 1.3 placed the diodes by script instead and routed only
-their nets again. Each round was cheaper, but four rounds went from 300 to
-97 nets and ended at 92, the router did not converge after them (255
-violations), and the fill-cell step failed its placement check on the 1,956
-diodes. The placement fault was traced to ``filler_placement``, which
-reuses the cell list that the detailed placer read at its last call, so the
-diodes placed after it got fill cells on top of them. The ECO went back to
-``repair_antennas``, with a 30% margin in place of 10% (record *Release 1.3
-build*).
+patch wires. The detailed route after the repair starts from about 54,000
+violations and moves far more nets than those that lost their wires, so it
+leaves nets over an antenna limit that the diodes placed before it did not
+foresee (release 1.5: 275 on the base). Each ``repair_antennas`` round is
+followed by another such route of the whole block, about 30 minutes on
+eight threads, hence the single round (record *Release 1.5 build*).
 
 The record *ECO stage and clock-net cuts, trials on the second release
 build* gives the faults met on the way.

@@ -24,8 +24,8 @@ release 1.0 placement* (port groups), *Release 1.1 build of both
 outlines* (release 1.1) *Clock tree balance on the release 1.1
 placement* (tree balance), *Release 1.2 build of both outlines*
 (release 1.2), *Release 1.3 build* (release 1.3), *Release 1.4 build*
-(release 1.4) and *Strip ends held free at global placement, trial of
-both outlines* (strip ends). Rows of the release records after global
+(release 1.4), *Strip ends held free at global placement, trial of
+both outlines* (strip ends) and *Release 1.5 build* (release 1.5). Rows of the release records after global
 routing give sign-off's figures from the routed database, with its own
 extraction.
 Rows after the tree use propagated clocks.
@@ -562,5 +562,41 @@ Rows after the tree use propagated clocks.
      - -0.434
      -
      - 0
+     -
+     -
+   * - release 1.5, base (release 1.5)
+     - 889110d
+     - GDS and full sign-off
+     - +0.026
+     - 0
+     - -0.033
+     - 0
+     - 103 router; 16 deck
+     - 546,950
+   * - release 1.5, narrow (release 1.5)
+     - 889110d
+     - GDS and full sign-off
+     - -0.033
+     - -0.033
+     - -0.005
+     - 0
+     - 208 router; 54 deck
+     - 532,421
+   * - base, repeaters on nets over 500 um and tree hold margin 0.15 ns (release 1.5)
+     - 889110d and a local change
+     - global route, stopped with GRT-0116
+     - -0.046 after the tree (propagated)
+     - -0.105
+     - +0.094
+     - 1,272
+     -
+     -
+   * - base, repeaters on nets over 500 um (release 1.5)
+     - 889110d and a local change
+     - global route, stopped with GRT-0116
+     - -0.055 after the tree (propagated)
+     - -0.114
+     - +0.040
+     - 1,433
      -
      -

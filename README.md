@@ -10,7 +10,7 @@ eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
 ![routed base outline](doc/images/routed_base.png)
 
-The picture shows the routed base outline of release 1.2 (`make
+The picture shows the routed base outline of release 1.5 (`make
 layout-image`, fill cells hidden): two rows of four turned SRAMs, two columns
 on each side of the logic spine, with the stream pins under the spine on the
 south edge. The unturned 3 x 3 arrangement that was tried in place of the
@@ -19,86 +19,48 @@ turned one is shown placed and globally routed in
 
 ## Status
 
-**Release 1.2 is the last complete build; releases 1.3 and 1.4 are not
-signed off.** Release 1.4 (`make signoff THREADS=15` from an empty `build/`,
-commit 866b6d6, record *Release 1.4 build*) put the ECO's antenna rounds
-back on `repair_antennas`. Its narrow outline stopped at global routing with
-the same 165 overflows as release 1.3, and its base was still in the ECO's
-second antenna round when the records were written, because each round
-reroutes the whole block in about an hour. Neither outline of releases 1.3
-or 1.4 has a final database or a sign-off, so the figures below are those of
-release 1.2 (commit 57a4c0a, record *Release 1.2 build of both outlines*),
-which gave `SIGNOFF FAIL` on both outlines.
+**Not signed off.** Release 1.5 (`make signoff THREADS=15` from an empty
+`build/`, equal to a build of commit 889110d, record *Release 1.5 build*)
+is the last complete build of both outlines, and every figure below comes
+from it. Its base sign-off gave `SIGNOFF FAIL`, on `lvs` (6 shorts), with
+routing, drc, antenna, slack (hold only), clocks and electrical open.
+Its narrow sign-off gave `SIGNOFF OPEN`: 22 checks pass, and frozen, routing, antenna, drc, lvs, slack, clocks and electrical are open. Every miss stands in `signoff/pending` by item, with its
+figure and cause.
 
-Changes since release 1.2, not yet measured by a finished sign-off:
-
-- RTL (commit 5124d05): the register write strobe no longer takes the
-  `rst_n` pin, which reached the clock-gate enables of the register file
-  too late (release 1.2: -0.291 ns at ss). The bench sweeps a reset across
-  the serving edge of a write (commit 5d8c3aa).
-- The tree leaves in place clock buffers whose nets feed other clock
-  buffers, and moves the tree builder's dummy loads with their driver.
-- The ECO runs `check_placement` before the fill cells. Release 1.3's fill
-  step failed because `filler_placement` reused the detailed placer's old
-  cell list and put fill cells over the ECO's 1,956 diodes. Its antenna
-  rounds use `repair_antennas` again with a 30% margin, since the scripted
-  diodes of release 1.3 left 92 nets. Both forms are too slow or too weak,
-  and the antenna repair is the first item to rework.
-- Placement (commit 68a16a2): soft blockages keep global placement out of
-  the read-channel strip ends, which the register port had filled, so its
-  nets no longer pass the west upper channel's mouths twice. In a trial
-  through the tree both outlines routed globally without overflow (narrow:
-  270 on the same placement without it), with setup after the tree 0.1 to
-  0.3 ns worse (record *Strip ends held free at global placement, trial of
-  both outlines*). No release build has this change yet.
-- CI (`.ci/run`) passed on a clean checkout of commit f2a4bae.
-
-Release 1.2, for reference:
-
-- Port skew now passes on both outlines (0.480 ns base, 0.492 ns narrow,
-  against 0.941 ns and 1.000 ns in release 1.1). The tree cuts only leaf
-  nets, moves far clock buffers to their sinks and delays early
-  port-register leaves (record *Clock tree balance on the release 1.1
-  placement*).
-- Clock slew at tt got worse (464 ps, 162 pins on the base): a moved trunk
-  net that also drives registers, dummy loads of the tree builder left in
-  the spine, and SRAM clock nets in row-free channels that carry antenna
-  diodes.
-- The ECO's last antenna round left the detailed router unconverged (20
-  violations base, 47 narrow), which gave 1 router and 1 deck marker on the
-  base, and 40 router markers, 8 deck markers and 3 LVS shorts on the
-  narrow outline. The ECO now routes again while violations are left
-  (commit 7c32f3a). Run by hand on copies of both release 1.2 ECO
-  databases, that gave routing, the deck and LVS passing on both outlines;
-  no full build of that commit has run yet.
-- Setup: -0.291 ns on the base (`rst_n` into clock-gate enables near the
-  root), -0.043 ns on the narrow outline. Hold -0.045 and -0.083 ns at ff on
-  scan inputs.
-- Antenna 34 and 33 nets, after three repair rounds on the routed wires,
-  each of which reroutes the whole block.
-- The SRAMs are still turned, so their address drivers stand up to 439 um
-  from the pins (`sram_pin_slew`).
-- The narrow outline re-stitches its chains by location, so the frozen
-  logic item fails on its scan inputs. Its pin check against the base
-  passes.
-- `signoff run --release` was not run on release 1.2.
+- Setup passes in both modes at every corner on the base (+0.026 ns at
+  ss). The narrow outline misses by 0.033 ns on one warp
+  endpoint at ss in func, and meets setup in the shift mode.
+- The narrow die is 2494.80 um wide, 77.20 um narrower than the base, which
+  gives up at least 3% of the base die width (77.16 um). The narrow pin check
+  holds that move and fails on the earlier outline (76.56 um).
+- `scan_en` is timed in the shift mode against both clocks at its 16 ns
+  budget: base setup +14.070 ns and hold +0.465 ns at the worst SCE pin
+  (`make scan-enable`), narrow +14.292 ns and +0.592 ns.
+- The router and deck markers of both outlines lie at the south end of the
+  crossbar (all but one router marker in each). In the base the global
+  route's antenna repair put 464 diodes among 711 cells there (up to 33 on
+  one net), and the ECO's antenna round added more. The antenna repair is
+  the first item to rework. A trial that gave long single-load nets
+  repeaters at placement overflowed global routing (1,272 and 1,433 edges)
+  and was not adopted.
+- `signoff run --release` was not run.
 
 | item | state | figures from |
 |---|---|---|
 | specification, interface, design review | done; floorplan-change and read-register reviews added | `doc/` |
-| integration notes | written; figures of release 1.2 | `doc/integration.rst` |
-| RTL, reference model, testbench | done, `XBAR_REACH` 64, read word registered at the SRAM (commit 8990d20), write strobe without the `rst_n` pin (commit 5124d05) | CI run of commit f2a4bae |
-| bench, coverage, mutants, gate-level simulation, equivalence | pass | release 1.2 |
-| constraints for `func` and `shift` | sdc, constrained and exceptions pass | release 1.2 |
-| floorplan, power grid, placement | turned arrangement; placement, macros, grid and IR pass; strip ends soft-blocked for global placement (commit 68a16a2, global route of both outlines without overflow in a trial) | release 1.2, record *Strip ends held free at global placement, trial of both outlines* |
+| integration notes | written | release 1.5 |
+| RTL, reference model, testbench | done, `XBAR_REACH` 64, read word registered at the SRAM (commit 8990d20), write strobe without the `rst_n` pin (commit 5124d05) | release 1.5 |
+| bench, coverage, mutants, gate-level simulation, equivalence | pass | release 1.5 |
+| constraints for `func` and `shift` | sdc, constrained, exceptions and crossings pass; `scan_en` timed in `shift` | release 1.5 |
+| floorplan, power grid, placement | turned arrangement; placement, macros, grid and IR pass; strip ends soft-blocked in the narrow outline | release 1.5 |
 | unturned 3 x 3 floorplan | tried; global route overflows (23,295 to 38,320 edges); scripts kept in commit 8c779e9 | record *Unturned SRAM floorplan of the base outline* |
-| scan chains stitched by placement | 7 chains of 990 to 991 flops on `core_clk`, one of 83 on `reg_clk`; shift simulation on both final netlists passes | release 1.2 |
-| clock tree | gate branches balanced, long leaf nets cut, far buffers moved to their sinks, early port leaves delayed; port skew passes, clock slew open | release 1.2 |
-| global routing | no overflow | release 1.2 |
-| ECO stage | two repair rounds, a full reroute, up to three `repair_antennas` rounds and router clean-up routes, in `make route` ahead of the fill cells; release 1.4 was still in its second antenna round when recorded | release 1.2, release 1.4 |
-| detailed routing, GDS, deck, LVS | clean on both outlines in release 1.1; 1 router and 1 deck marker (base), 40, 8 and 3 LVS shorts (narrow) in release 1.2 | release 1.1, release 1.2 |
-| hand-off views | written for both outlines | release 1.2 |
-| `make ci` from a clean checkout | passes | commit 08ccb73's CI files |
+| scan chains stitched by placement | 7 chains of 990 to 991 flops on `core_clk`, one of 83 on `reg_clk`; shift simulation on the final netlists passes | release 1.5 |
+| clock tree | port skew passes, clock slew open | release 1.5 |
+| global routing | no overflow on either outline | release 1.5 |
+| ECO stage | repair on extracted parasitics, diodes on the rerouted nets, a reroute, one `repair_antennas` round and router clean-up routes, in `make route` ahead of the fill cells | release 1.5 |
+| detailed routing, GDS, deck, LVS | base: 103 router and 16 deck markers, 6 LVS shorts; narrow: 208 router and 54 deck markers, 23 LVS shorts | release 1.5 |
+| hand-off views | written for both outlines | release 1.5 |
+| `make ci` from a clean checkout | passed on commit ddb9da3; runs on each landing | CI of commit ddb9da3 |
 | RTL freeze | declared at commit 3cae777; changed at 8990d20 and 5124d05 with their reasons | below |
 
 The block is one flat level, so there is no hierarchy to time flat: sign-off
@@ -118,35 +80,40 @@ registered core reset. The ports behave as the specification states, the
 design review has a section on the change, and the bench sweeps a reset
 across the serving edge of a write.
 
+**Scripts outside the build.** `flow/rename_clock_nets.tcl` renamed clashing
+clock nets on the final databases of the build of commit 47eb6d2 (release
+1.1), and is run by no make target. The unturned floorplan scripts are kept
+in commit 8c779e9.
+
 ## Targets and results
 
-Release 1.2, build of commit 57a4c0a, both outlines (routed database,
+Release 1.5, build of commit 889110d, both outlines (routed database,
 sign-off's own extraction; setup at ss 1.60 V 100 C, hold at tt and ff).
 Figures on paths through the SRAMs rest on the kit's typical-only view and
 are estimates.
 
 | target | specification | base | narrow |
 |---|---|---|---|
-| core clock, setup at ss | 13.333 ns | WNS -0.291 ns, 16 of 14,676 endpoints, `rst_n` to clock-gate enables | WNS -0.043 ns, 1 endpoint, warp |
-| hold at tt and ff | 0.05 ns uncertainty | -0.045 ns at ff, 2 endpoints (scan inputs) | -0.083 ns at ff, 2 endpoints (scan inputs) |
+| core clock, setup at ss | 13.333 ns | WNS +0.026 ns, met in both modes | WNS -0.033 ns in func, 1 endpoint, warp; met in shift |
+| hold at tt and ff | 0.05 ns uncertainty | -0.033 ns at ff, 2 endpoints (chain paths) | -0.005 ns at ff, 1 endpoint (chain path) |
 | register-port clock | 40 ns, asynchronous | met; crossings pass | met; crossings pass |
-| scan shift | 25 MHz, 8 chains | shift mode met at ss; 8 chains flushed on the final netlist | the same |
-| clock port skew | 0.5 ns | 0.480 ns on `core_clk` at ss, pass | 0.492 ns, pass |
-| clock slew | 150 ps at tt | 464.2 ps, 162 pins | 398.6 ps, 185 pins |
-| slew and capacitance | Liberty and SDC limits | 388 slew and 19 capacitance misses at ss; 16 `wmask0` pins at tt and ff | 773 and 38 at ss; 16 `wmask0` pins |
-| routing, DRC, LVS | clean | 1 router, 1 deck marker, LVS clean | 40, 8, 3 shorts |
-| antenna | clean | 34 nets | 33 nets |
+| scan shift | 25 MHz, 8 chains | shift mode setup met; `scan_en` to SCE pins +14.070 ns setup at ss, +0.465 ns hold at ff; 8 chains flushed on the final netlist | shift mode setup met; `scan_en` +14.292 ns setup at ss, +0.592 ns hold at ff; 8 chains flushed |
+| clock port skew | 0.5 ns | 0.394 ns on `core_clk` at ss, pass | 0.294 ns, pass |
+| clock slew | 150 ps at tt | 796.0 ps, 159 pins | 425.7 ps, 91 pins |
+| slew and capacitance | Liberty and SDC limits | 312 slew and 16 capacitance misses at ss; 16 `wmask0` pins at tt and ff | 251 slew and 13 capacitance misses at ss, 33 slew at tt; 16 `wmask0` pins at ff |
+| routing, DRC, LVS | clean | 103 router markers (50 shorts), 16 deck markers, 6 LVS shorts | 208 router markers (65 shorts), 54 deck markers, 23 LVS shorts |
+| antenna | clean | 159 nets | 85 nets |
 | throughput | 8 cycles per line, 600 Mdot/s | 8 cycles per line, 600.02 Mdot/s | the same netlist |
 | trigger to first beat | at most 10 cycles | 9 cycles | the same netlist |
-| starting utilization | 42% | 42.05% of the placeable area | the same rows |
-| outline | about 1.6 : 1, die at most 4.10 mm2 | die 2572 x 1591 um, 4.092 mm2, core 1.63 : 1 | die 2495.44 x 1591 um, 3.970 mm2, 1.58 : 1 |
+| starting utilization | 42% | 42.1% of the placeable area | 42.1% |
+| outline | about 1.6 : 1, die at most 4.10 mm2 | die 2572 x 1591 um, 4.092 mm2, core 1.63 : 1 | die 2494.80 x 1591 um, 3.969 mm2, 1.58 : 1 |
 | routing layers | signals met1 to met4, grid met4 and met5 | met1 to met4 | the same |
-| static IR drop | 3% per rail, SRAM at 10 mW | 0.74% (13.4 mV), fed at both ends of every met5 strap | 0.70% (12.6 mV) |
-| SRAM address pins | kit's 0.04 ns | 142 of 144 untied pins over at ss (worst 0.513 ns); drivers up to 439 um away | 140 over (worst 0.545 ns); up to 439 um |
-| planned size | 35,000 cells (limit 70,000) | 29,656 synthesized cells; 532,110 um2 of cells after routing | the same netlist; 535,477 um2 |
+| static IR drop | 3% per rail, SRAM at 10 mW | 0.75% (13.4 mV), fed at both ends of every met5 strap | 0.70% (12.6 mV) |
+| SRAM address pins | kit's 0.04 ns | 137 of 144 untied pins over at ss (worst 0.572 ns); drivers up to 440 um away | 138 over at ss (worst 0.538 ns); up to 439 um |
+| planned size | 35,000 cells (limit 70,000) | 29,543 synthesized cells; 546,947 um2 of cells after routing | the same netlist; 532,421 um2 |
 | line and branch coverage | 90% | 99.5% and 98.3% | the same RTL |
 | mutants | 85%, 70% in control | 29 of 30, 18 of 20 | the same RTL |
-| power | | 130.81 mW at 75 MHz | 131.09 mW |
+| power | | 131.3 mW at 75 MHz | 130.7 mW |
 
 ## Use
 
@@ -156,12 +123,13 @@ are estimates.
 | `make ci` | bench, coverage, mutants, then for both outlines the flow through placement, early sign-off and floorplan check; four-state checks and the narrow outline's pin check |
 | `make synth`, `make floorplan`, `make place`, `make grt` | the flow stages of the base outline; add `REVISION=narrow` for the narrow one |
 | `make cts`, `make route`, `make gds` | clock tree, routing, and the final database, netlist, SPEF and GDS |
+| `make scan-enable` | the shift-mode paths from `scan_en` to both clocks at ss and ff, on the views' parasitics |
 | `make clocks`, `make sram-pins` | insertion delay and skew of both clocks, and the SRAM pin slew and driver distance, at ss, tt and ff |
 | `make power-sources` | the IR feed points at the met5 strap ends, into `signoff/zokor_bss.sources.toml` (with `REVISION=narrow`, `signoff/zokor_bss_narrow.sources.toml`) |
 | `make layout-image`, `make route-image` | the routed picture and the congestion map at global route |
 | `make views` | the hand-off views of the final database in `build/views/REVISION/`: GDS, netlist with and without supplies, LEF abstract, Liberty model and SPEF at ss, tt and ff, and the SDC of both modes |
 | `make pin-table` | the outline and pin tables of the integration notes from the final database, into `doc/pins_REVISION.inc` |
-| `make signoff` | synthesis once, then for both outlines side by side (half the threads each) the whole build, `signoff run` with `signoff/zokor_bss.toml` or `signoff/zokor_bss_narrow.toml` and `--record`, and the project's final checks (four-state and scan-shift simulation on the final netlist, floorplan check, SRAM pin and clock reports); then the narrow outline's pin check on both final databases |
+| `make signoff` | synthesis once, then for both outlines side by side (half the threads each) the whole build, `signoff run` with `signoff/zokor_bss.toml` or `signoff/zokor_bss_narrow.toml` and `--record`, and the project's final checks (four-state and scan-shift simulation on the final netlist, floorplan check, SRAM pin and clock reports, views, paths from `scan_en`); then the narrow outline's pin check on both final databases |
 | `make check-narrow-pins` | the narrow outline's pins against the base's: south, west and north pins unchanged, east pins at their heights on the new edge |
 
 The test command is `make ci`. Required tools: `signoff` (the sign-off
