@@ -121,7 +121,7 @@ antenna, drc, lvs, slack, clocks and electrical are open, each under a row
 of ``signoff/pending``. Setup misses by 0.033 ns at ss in func on one
 endpoint (``warp.curvature[224]`` to ``warp.rate_carry[7]``) and hold by
 0.005 ns at ff on one chain path. The router left 208 rule markers and 65
-shorts, 207 of them at x 1,097 to 1,254 um, y 99 to 339 um, where 715 of the
+shorts, all of them at x 1,096 to 1,254 um, y 99 to 339 um, where 715 of the
 1,972 cells are antenna diodes, which gave 54 deck markers and 23 LVS
 shorts. Port skew passes (0.294 ns at ss), clock slew at tt is 425.7 ps on
 91 pins, power 130.7 mW and IR drop 0.70%. The project's checks: four-state
@@ -208,7 +208,7 @@ between flops (-0.033 and -0.027 ns), and none of its misses starts at
 Where the router violations come from
 -------------------------------------
 
-102 of the 103 rule markers lie at x 1,236 to 1,375 um, y 216 to 241 um, at
+102 of the 103 rule markers lie at x 1,236 to 1,375 um, y 216 to 243 um, at
 the south end of the crossbar. That box of 160 x 60 um holds 711 cells, and
 464 of them are antenna diodes, on 87 nets. The worst nets are the inputs of
 the active select registers, such as ``net5109``: a ``buf_4`` at y 887 um

@@ -37,7 +37,7 @@ figure and cause.
   budget: base setup +14.070 ns and hold +0.465 ns at the worst SCE pin
   (`make scan-enable`), narrow +14.292 ns and +0.592 ns.
 - The router and deck markers of both outlines lie at the south end of the
-  crossbar (all but one router marker in each). In the base the global
+  crossbar (all but one router marker of the base). In the base the global
   route's antenna repair put 464 diodes among 711 cells there (up to 33 on
   one net), and the ECO's antenna round added more. The antenna repair is
   the first item to rework. A trial that gave long single-load nets
